@@ -83,7 +83,7 @@ run; *planned* means it does not exist yet.
      - One multiplier level a stage, two stages a multiply, 18 slice stages
        listed one by one (spec, Slice pipeline); 24 of 25 cycles since the
        top's return stage.
-     - Placed timing at SS in func (runs/README.rst: slice-w20-4 +10.5 ps,
+     - Placed timing at SS in func (Runs, table: slice-w20-4 +10.5 ps,
        top-ret-8 +37.1 ps); the bench's latency run (24 cycles). Status:
        covered. Routed timing is in the sign-off rows of the README.
    * - DR-8
@@ -122,7 +122,7 @@ run; *planned* means it does not exist yet.
        because scan and repair add 8 to 24%.
      - minor
      - WINDOW is set from the trial placement's cell count.
-     - Run record of the sizing decision (runs/window-sizing.rst). Status:
+     - Run record of the sizing decision (Window size). Status:
        covered.
    * - DR-12
      - Slices 0 and 2 each see half of a group's layer-0 elements, so the two

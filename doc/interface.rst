@@ -4,7 +4,7 @@ Demapper interface
 The demapper has three input streams and one output stream, all on core_clk.
 Symbols and PT-RS statistics enter on the west edge, decoder feedback enters and
 LLRs leave on the east edge. Formats of the data carried on these ports are in
-the specification (doc/spec.rst). The block has no register bus; configuration
+Soft demapper specification. The block has no register bus; configuration
 arrives in-band on s_sym, and no status is visible outside scan.
 
 Ports of dmap_top

@@ -11,9 +11,9 @@ work to the slices and puts the LLRs back into code-block order on the output.
 
 The block runs on one core clock, ``core_clk`` at 1.41 GHz (709 ps), and is
 closed at SS, 0.63 V, 100 C, with hold also closed at FF. Ports, registers and
-the outcome of every conflict on a shared resource are given in the interface
-specification (doc/interface.rst). This document gives formats, arithmetic,
-pipelines, ordering rules, reset, clocking and the floorplan.
+the outcome of every conflict on a shared resource are given in the Demapper
+interface document. This document gives formats, arithmetic, pipelines,
+ordering rules, reset, clocking and the floorplan.
 
 .. contents::
    :local:
@@ -780,7 +780,11 @@ to 69.2% of the width (85.0 to 112.1 um), measured from the west end. clk enters
 within 2 um east of it, the LLR pins and fb_busy further east, and all other
 pins west of it. The grid has M1 and M2 rails and M5 straps 0.12 um wide, a VDD
 and VSS pair every 4.32 um, which cross the SRAMs' M4 supply stripes and are the
-slice's supply pins. The four scan chains are stitched by place, each through an
+slice's supply pins. The slice's LEF gives each strap as pieces eight rows
+(2.16 um) long. The top's static IR analysis takes a block's current in at the
+middle of each of its pin shapes, and whole straps would put a slice's current
+into the top's grid along one line across the slice, where the rails really
+draw it all along each strap. The four scan chains are stitched by place, each through an
 upright strip of the core with a quarter of the flops.
 
 Budgets
@@ -829,3 +833,36 @@ top, because the drops add. The analysis takes 2.5 mW for each fakeram_256x64
 and 1.5 mW for each fakeram7_256x32 or fakeram7_128x64. The top is fed from the
 SoC's bumps on its M9 mesh, a VDD and a VSS bump every 43.2 um in each direction,
 the two arrays set off by half that pitch, and none over the keep-out.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5dc3e79``, the last change to ``rtl/``, with the
+outlines below. From the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, and is listed in this section with that reason. No
+change has been made since.
+
+============= ======================
+Outline       Size
+============= ======================
+Die           394.1 x 262.7 um
+Slice         162.0 x 113.4 um
+============= ======================
+
+These RTL changes came from the top's placement runs before the freeze. Each
+run and path is recorded in Placed timing of the top, in the runs folder.
+
+================================================= ============================================
+Change                                            Run and path that asked for it
+================================================= ============================================
+A return register on every LLR lane, so that the  top-w20-3, -283.2 ps, from the west slices'
+first pass takes 24 cycles                        spine registers to u_reorder
+End flags kept in registers at each read pointer  top-ret-1, -4.7 ps, output_pass to
+and the word after it                             output_stored
+output_pass and output_stored picked behind       top-ret-2, -105.6 ps, m_llr_tready to
+registers that hold both outcomes of a read       output_stored
+item_take reads only the first-pass beat's        top-ret-2, -6.4 ps, s_fb_tvalid to
+readiness                                         skid_valid
+The PT-RS mean held once for each operand of its  top-ret-4, -16.9 ps, in the first stage of
+square                                            u_ptrs.u_square
+================================================= ============================================
