@@ -53,7 +53,7 @@ picture: $(PICTURE_DEF)
 .PHONY: picture
 
 # the landing test
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,mutants,coverage
 CI_SIGNOFF  = build/signoff
 
 ci:
@@ -103,17 +103,17 @@ check-routed: $(ROUTE_REPORT) $(ROUTED_DEF)
 
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. It runs outside the landing test; a failure in any
-# step is the next work.
+# step is the next work. RECORD=1 writes the runs' figures to runs/signoff.csv.
 OWN_CHECKS = check-floorplan check-routed check-vt check-hold-buffers check-clock-slew check-scan-shift
 
 signoff:
 	@failed=""; \
 	$(MAKE) route abstract LEVEL=dmap_slice || exit 1; \
 	$(MAKE) -k $(OWN_CHECKS) LEVEL=dmap_slice || failed="$$failed slice-own-checks"; \
-	signoff run signoff/dmap_slice.toml -j $(THREADS) || failed="$$failed slice-signoff"; \
+	signoff run signoff/dmap_slice.toml -j $(THREADS) $(if $(RECORD),--record) || failed="$$failed slice-signoff"; \
 	$(MAKE) route LEVEL=dmap_top || exit 1; \
 	$(MAKE) -k $(OWN_CHECKS) check-reset-outputs check-flat-timing LEVEL=dmap_top || failed="$$failed top-own-checks"; \
-	signoff run signoff/dmap_top.toml -j $(THREADS) || failed="$$failed top-signoff"; \
+	signoff run signoff/dmap_top.toml -j $(THREADS) $(if $(RECORD),--record) || failed="$$failed top-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and every own check passed"
 
