@@ -50,6 +50,8 @@ top-route-8   2026-12-25 0ef8ab5 dmap_top   detailed     0.3      0.0       2.3 
                                             route
 top-route-9   2026-12-25 7a86f9a dmap_top   detailed     1.6      0.0       3.0      0        0       25,797 103,532
                                             route
+top-route-10  2026-12-25 2c66692 dmap_top   detailed     1.6      0.0       3.0      0        0       25,797 103,532
+                                            route
 slice-route-1 2026-12-25 6e45a7e dmap_slice global route -19.6    -136.9    10.1     0        not run 62,982 18,371
 slice-route-2 2026-12-25 6e45a7e dmap_slice detailed     -4.3     -5.0      11.8     0        0       67,431 18,371
                                             route
@@ -114,6 +116,10 @@ detailed route, and top-route-9 is the run of record. The slice was routed again
 in between, so the runs stand on four sets of slice views, and top-route-8 and
 top-route-9 on those of slice-route-9. The changes, the failures that led to
 them and the sign-off runs are described in First route of the top.
+
+top-route-10 routed the top again on the slice views of slice-route-9 with the
+slice's supply straps written into its LEF as pieces, before that change was
+committed. Its cause and the trials are described in Static IR drop of the top.
 
 slice-route-1 to slice-route-9 routed the slice, and slice-hold0-1 repeated
 slice-route-9 with no hold margin, to price it. slice-route-1 and

@@ -4,11 +4,10 @@ First route of the slice
 The slice was taken from its placed database through the clock tree, global
 route, detailed route, fill and the GDS merge by the route stages of the make
 flow (``make route LEVEL=dmap_slice``), and its abstract views were written
-from the routed layout. The whole sign-off ran once, on slice-route-3. It
+from the routed layout. The whole sign-off ran first on slice-route-3. It
 failed on setup by 0.8 ps, on the slew of the scan enable's buffer tree and on
 the clock slew at ten registers, and could not record its figures. The fixes
-went into the flow one run at a time, and slice-route-9 passes every sign-off
-check that reads the layout.
+went into the flow one run at a time, and slice-route-9 passed a whole run.
 
 Runs
 ----
@@ -141,6 +140,32 @@ Power                     73.2 mW               72.6 mW
 The deck ran on 41 of the die's 204 windows and left 15,510 markers in rules
 that stock blocks break too, which are not judged.
 
+Whole runs on slice-route-9
+---------------------------
+
+Two whole runs were made on the layout of slice-route-9, in the project's build
+folder, the first at 2c66692 and the second at bf1a54c. The first, with
+``--record``, passed every check but record, which failed only because
+signoff/pending still listed the missing record row.
+It wrote the slice's figures to runs/signoff.csv. The second, with that row
+taken out, passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   figures: ... setup_slack_ns=0.003774 hold_slack_ns=0.011825 ...
+   SIGNOFF PASS dmap_slice: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+
+The drc check ran on 41 of the die's 204 windows, which the sign-off command
+draws, and the equivalence of the routed netlist with the RTL rests on
+simulation for 1,731 of 22,327 compare points, as the rtl check states.
+
 Hold margin
 -----------
 
@@ -179,6 +204,5 @@ Open items
   pins over the slew limit.
 - The tree resizes the clock gates, from ICGx1 up to ICGx8DC, 28 of the 31 in
   SLVT. Each keeps its enable, and SE stays on the scan_en tree.
-- The record check needs a row in runs/signoff.csv from a passing run.
-- bench, coverage, mutants, equiv and rtl read only the RTL and the
-  synthesized netlist, passed on slice-route-3 and were not run again.
+- The drc check samples windows of the die, and other draws of ``--seed``
+  have not been run.
