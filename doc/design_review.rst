@@ -93,8 +93,10 @@ run; *planned* means it does not exist yet.
      - serious
      - Trees built to 85 ps at SS; both revisions' SDCs carry a 90 ps
        clock-path limit, measured at every tree pin.
-     - Clock-path slew check (make check-clock-slew) on both routed levels.
-       Status: open until it runs in make signoff on the final layouts.
+     - Clock-path slew check (make check-clock-slew) on both routed levels,
+       run by make signoff (signoff-1): no tree pin over 90 ps at SS, TT or
+       FF in either mode, worst at SS 66.5 ps in the slice and 70.0 ps at the
+       top. Status: covered.
    * - DR-9
      - Only seven of the eight slice SRAMs fit as first drawn, rotated macros
        lost their supply crossings, and the stated outline gave 48.5%, not 56%.
@@ -114,9 +116,12 @@ run; *planned* means it does not exist yet.
        delay from the routed slice views; the remaining skew is the slice's
        hold budget.
      - Flat timing across the levels (make check-flat-timing) and the
-       hold-buffer area check (make check-hold-buffers: 3.1% in the slice and
-       5.9% at the top after routing). Status: open until flat timing runs in
-       make signoff on the final layouts.
+       hold-buffer area check (make check-hold-buffers), both run by make
+       signoff (signoff-1). Hold buffers take 2.99% of the slice's cell area
+       and 5.91% of the top's. Flat timing meets setup and hold at SS in func
+       (+4.9 ps, +10.9 ps) and misses hold at FF by 15.5 ps on m_llr_tready
+       to the reorder SRAMs' ce_in, and its shift sessions were stopped after
+       35 minutes without a result. Status: open.
    * - DR-11
      - WINDOW fitted to the synthesized count overshoots by a window step,
        because scan and repair add 8 to 24%.

@@ -71,6 +71,10 @@ slice-route-9 2026-12-25 8b1ad18 dmap_slice detailed     5.5      0.0       11.9
                                             route
 slice-hold0-1 2026-12-25 8b1ad18 dmap_slice detailed     9.1      0.0       6.9      0        0       63,265 18,371
                                             route
+signoff-1     2026-12-25 1c5f36a dmap_slice GDS,         5.5      0.0       11.9     0        0       64,970 18,371
+                                            sign-off
+signoff-1     2026-12-25 1c5f36a dmap_top   GDS,         1.6      0.0       3.0      0        0       25,797 103,532
+                                            sign-off
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -120,6 +124,10 @@ them and the sign-off runs are described in First route of the top.
 top-route-10 routed the top again on the slice views of slice-route-9 with the
 slice's supply straps written into its LEF as pieces, before that change was
 committed. Its cause and the trials are described in Static IR drop of the top.
+
+signoff-1 is the run of ``make signoff`` on a clean checkout of its commit,
+through both levels' flows, own checks and whole sign-off runs. Its record is
+Make signoff.
 
 slice-route-1 to slice-route-9 routed the slice, and slice-hold0-1 repeated
 slice-route-9 with no hold margin, to price it. slice-route-1 and

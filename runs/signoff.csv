@@ -14,3 +14,20 @@ dmap_slice,setup_slack_ns,0.003774
 dmap_slice,synth_cells,48785
 dmap_slice,timed_endpoints,29880
 dmap_slice,wire_length_um,331493
+dmap_top,bench_cycles,4939
+dmap_top,bench_elements_per_kcycle,3988
+dmap_top,bench_first_pass_latency_cycles,24
+dmap_top,cell_area_um2,3491.46
+dmap_top,core_area_um2,103319
+dmap_top,die_area_um2,103532
+dmap_top,excepted_endpoints,2
+dmap_top,exceptions,6
+dmap_top,hold_slack_ns,0.003196
+dmap_top,max_delays_ns,0.709
+dmap_top,period_ns,0.709
+dmap_top,power_mw,338.209
+dmap_top,setup_slack_ns,0.003621
+dmap_top,synth_cells,16380
+dmap_top,throughput_gelements_per_s,5.62482
+dmap_top,timed_endpoints,19916
+dmap_top,wire_length_um,246645

@@ -33,7 +33,7 @@ with the straps cut into pieces, each piece a pin shape of its own.
 =============================================== ========= =========
 Trial                                           VDD (%)   VSS (%)
 =============================================== ========= =========
-top-route-9 as routed                           3.35      not run
+top-route-9 as routed                           3.35      3.25
 M7 straps every 4.32 um, not 8.64 um            2.93      not run
 M9 straps 2.6 um wide, not 1.6 um               3.23      not run
 both of the above                               2.84      not run
@@ -51,4 +51,16 @@ The slice's abstract writes every M5 supply strap as pieces of eight rows
 (2.16 um), the same metal. The top was then routed again on the new LEF
 (top-route-10), with no change to its signal routing (setup 1.6 ps, hold 3.0
 ps, 25,797 cells, as in top-route-9). The same trial analysis on it read 1.16%
-on VDD and 0.86% on VSS.
+on VDD and 0.86% on VSS, and so did the sign-off command's ir check, first
+in a run of drc and ir alone on top-route-10 and then in the whole run of
+signoff-1:
+
+.. code-block:: text
+
+   Worstcase IR drop: 8.13e-03 V
+   Percentage drop  : 1.16 %
+   PASS  ir           2 of 2 items passed
+
+The worst node is now the supply pin of u_ptrs.g_bank[0] on the west edge.
+The slice's own drop is 0.46%, so the two levels together stay under the
+2.5% of the requirements.

@@ -1,0 +1,89 @@
+Make signoff
+============
+
+signoff-1 is the first run of ``make signoff THREADS=6 RECORD=1`` on a clean
+checkout of ``1c5f36a``, in a build folder of its own. It built both levels
+from the RTL to GDS, ran the project's own checks on each final layout and the
+sign-off command's whole run on each level, and wrote the sign-off figures to
+runs/signoff.csv. It took 2 hours 38 minutes, 72 of them in the
+top's own checks, most in flat timing.
+
+Both layouts came out equal to the runs in the project's build folder: the
+slice's sign-off figures equal those of its whole run on slice-route-9 to the
+last digit, and the top's route report equals that of top-route-10.
+
+Results
+-------
+
+========================== ========================== ==========================
+Step                       dmap_slice                 dmap_top
+========================== ========================== ==========================
+Flow to GDS                passed, 0 router markers   passed, 0 router markers
+Floorplan and scan check   passed                     passed
+Routed check               passed                     passed
+SLVT share                 24.1%                      6.5%
+Hold-buffer area           2.99%                      5.91%
+Clock-path slew (SS)       66.5 ps, no pin over 90    70.0 ps, no pin over 90
+Scan shift                 4 of 4 chains              20 of 20 chains
+Reset outputs              not run at this level      6 of 6 outputs known
+Flat timing                not run at this level      1 of 4 sessions passed
+Sign-off                   SIGNOFF PASS               SIGNOFF OPEN
+========================== ========================== ==========================
+
+The slice's whole run passed all 26 checks that apply to it. The top's passed
+27, among them slack, electrical, clocks, ir (1.16% on VDD, 0.86% on VSS), lvs
+and levels, and stayed open on drc:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 2370 s
+         fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at
+         (91.33, 30.39) in dmap_top, (91.36, 30.39) in dmap_top, (257.68, 222.34)
+         in dmap_top and 5 more; stock blocks have none [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN dmap_top (not signed off): 27 passed; open: drc; not
+   applicable: lock, frozen, antenna, rebuilt, faults, record
+   make signoff: failed: top-own-checks
+
+============================ =============== ===============
+Sign-off figure              dmap_slice      dmap_top
+============================ =============== ===============
+Setup slack, func SS         3.8 ps          3.6 ps
+Hold slack, worst (FF)       11.8 ps         3.2 ps (shift)
+Clock latency, skew (SS)     220.1, 52.2 ps  455.9, 23.5 ps
+Static IR drop               0.46%           1.16%
+Power                        72.6 mW         338.2 mW
+Cells in the level           64,970          25,797
+============================ =============== ===============
+
+The lock check had nothing to compare in the separate checkout and is not
+applicable there; the other runs in the project's folder compare it. The drc
+check ran on 41 of the slice's 204 windows and 216 of the top's 1,080, as the
+sign-off command draws them.
+
+Flat timing
+-----------
+
+The flat sessions read both levels' routed netlists and SPEF, the slice's once
+for each of the four instances.
+
+============ ========== ========== ========================================
+Session      Setup WNS  Hold WNS   Result
+============ ========== ========== ========================================
+SS func      4.9 ps     10.9 ps    passed
+FF func      106.0 ps   -15.5 ps   failed on hold
+SS shift     2567.1 ps  28.7 ps    stopped after 35 minutes, no result
+FF shift     2754.9 ps  -0.2 ps    stopped, no result
+============ ========== ========== ========================================
+
+.. code-block:: text
+
+   worst hold path -15.5 ps, m_llr_tready to u_reorder.g_lane[2].u_sram.u_macro/ce_in
+   FAIL  hold slack                     WNS -15.5 ps, TNS -36.7 ps
+   FAIL  cannot run                     the run ended with exit code 143 and no result
+
+The shift sessions print their slack within minutes, then spend the rest in
+the search for registers without a clock edge, since the shift constraints hold
+scan_en at 1 and the timer passes no rising edge through the clock gates. Both
+were stopped so that the top's sign-off could start, and the check counts each
+as a failure. Their slack figures leave out every register behind a clock gate.
