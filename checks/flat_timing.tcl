@@ -49,14 +49,31 @@ if {$env(FLAT_CLOCKS) eq "propagated"} {
   read_parasitics
   set clock_tree_built 1
 }
+
+# The slices' clock entries are held at 0 while the SDC is read, so that its
+# port budgets count from the mean arrival at the top's own registers, as in the
+# top's sign-off, where each slice is a block and its registers are left out.
+# Most of the slices' flops are clocked ahead of the top's and would pull the
+# mean earlier. The case is lifted before any path is timed. It is a case and not
+# a disabled arc, because the timer kept wrong slews inside the slices once a
+# disabled arc was lifted.
+set entries [get_pins -of_objects [get_nets [lmap block $blocks {string cat $block / $env(FLAT_BLOCK_CLOCK)}]] \
+               -filter "direction == input"]
+if {[llength $entries] < [llength $blocks]} {
+  cannot_run $check "[llength $entries] clock entries found in [llength $blocks] $env(FLAT_BLOCK) netlists"
+}
+set_case_analysis 0 $entries
 read_sdc $sdc
 if {$env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
+set means [lmap clock [all_clocks] {format "%s %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]}]
+unset_case_analysis $entries
 read_parasitics
 
 puts "flat timing of $env(TOP) with [llength $blocks] $env(FLAT_BLOCK) netlists, corner $corner, mode $mode"
 puts "clocks $env(FLAT_CLOCKS), parasitics $env(FLAT_PARASITICS)"
+puts "port budgets from the mean clock arrival at the top's registers: [join $means {, }]"
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
@@ -86,6 +103,9 @@ foreach {kind delay} {setup max hold min} {
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+report_checks -path_delay min_max -format full_clock_expanded -fields {slew cap input_pins} -digits 1 \
+  > $env(FLAT_REPORTS)/check-flat-timing_${corner}_$mode.rpt
+
 # a register without a rising clock edge has no setup or hold check at all
 set unclocked {}
 set registers [all_registers -edge_triggered -clock_pins]

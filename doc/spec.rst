@@ -812,6 +812,11 @@ slice port is registered inside the slice and the top keeps a register within
 40 um of each pin group. A 40 um wire with one buffer takes well under the
 333.5 ps left once the outside share and uncertainty are taken off.
 
+The outside share of a top port counts from the mean clock arrival at the top's
+own registers at each corner. The slices' registers are not counted, in flat
+timing across both levels as at the top alone, because the SoC is given the
+top's budgets and the top's sign-off closes them with each slice as a block.
+
 The clock trees of both levels are built to 85 ps of transition at SS, below the
 90 ps clock-path limit that both revisions' constraints carry, so that revision
 B, whose ECO may not touch the tree, inherits a legal tree. Data nets are
