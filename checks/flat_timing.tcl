@@ -71,9 +71,22 @@ set means [lmap clock [all_clocks] {format "%s %.1f ps" [get_name $clock] [mean_
 unset_case_analysis $entries
 read_parasitics
 
+# Shift holds scan_en at 1, and the timer then passes no rising edge through a
+# clock gate. The case is lifted once the SDC is read, so the registers behind
+# the gates are clocked and every scan flop is timed on its SI and D inputs at
+# the scan clock, a superset of the shift paths. scan_en itself still stays at 1
+# through the shift, so no path from its port is timed.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports $env(FLAT_SHIFT_RELEASED)]
+  set_false_path -from [get_ports $env(FLAT_SHIFT_RELEASED)]
+}
+
 puts "flat timing of $env(TOP) with [llength $blocks] $env(FLAT_BLOCK) netlists, corner $corner, mode $mode"
 puts "clocks $env(FLAT_CLOCKS), parasitics $env(FLAT_PARASITICS)"
 puts "port budgets from the mean clock arrival at the top's registers: [join $means {, }]"
+if {$mode eq "shift"} {
+  puts "case on $env(FLAT_SHIFT_RELEASED) lifted after the SDC, no path from its port timed"
+}
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
@@ -88,14 +101,18 @@ set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 puts [format "%-6s %-6s %10s %12s %10s %12s" corner mode "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 puts [format "%-6s %-6s %10.1f %12.1f %10.1f %12.1f" $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns]
-# register to register alone, apart from the port budgets
-set registers_only {}
-foreach {kind delay} {setup max hold min} {
-  set path [lindex [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $delay \
-                      -sort_by_slack -group_path_count 1] 0]
-  dict set registers_only $kind [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+# Register to register alone, apart from the port budgets. The search from
+# every register had not ended after half an hour in shift, so it runs in func
+# only.
+if {$mode eq "func"} {
+  set registers_only {}
+  foreach {kind delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $delay \
+                        -sort_by_slack -group_path_count 1] 0]
+    dict set registers_only $kind [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  }
+  puts "register to register: setup WNS [dict get $registers_only setup] ps, hold WNS [dict get $registers_only hold] ps"
 }
-puts "register to register: setup WNS [dict get $registers_only setup] ps, hold WNS [dict get $registers_only hold] ps"
 foreach {kind delay} {setup max hold min} {
   set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
   if {$path ne ""} {
