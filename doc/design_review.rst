@@ -118,10 +118,11 @@ run; *planned* means it does not exist yet.
      - Flat timing across the levels (make check-flat-timing) and the
        hold-buffer area check (make check-hold-buffers), both run by make
        signoff (signoff-1). Hold buffers take 2.99% of the slice's cell area
-       and 5.91% of the top's. Flat timing meets setup and hold at SS in func
-       (+4.9 ps, +10.9 ps) and misses hold at FF by 15.5 ps on m_llr_tready
-       to the reorder SRAMs' ce_in, and its shift sessions were stopped after
-       35 minutes without a result. Status: open.
+       and 5.91% of the top's. In signoff-1, flat timing missed hold at FF by
+       15.5 ps, which came from the check's port budgets, and could not time
+       shift. With both fixed in the check, it passes on top-route-10 and
+       slice-route-9, whose figures signoff-1 repeats, in all four sessions (hold at FF +6.6 ps in func, +5.4 ps in shift; Flat
+       timing, in the runs folder). Status: covered.
    * - DR-11
      - WINDOW fitted to the synthesized count overshoots by a window step,
        because scan and repair add 8 to 24%.
