@@ -127,7 +127,9 @@ committed. Its cause and the trials are described in Static IR drop of the top.
 
 signoff-1 is the run of ``make signoff`` on a clean checkout of its commit,
 through both levels' flows, own checks and whole sign-off runs. Its record is
-Make signoff.
+Make signoff. The flat timing check was then run again on the layouts of
+top-route-10 and slice-route-9, before and after its port budget and shift
+changes (flat-1 and flat-2), as described in Flat timing across the levels.
 
 slice-route-1 to slice-route-9 routed the slice, and slice-hold0-1 repeated
 slice-route-9 with no hold margin, to price it. slice-route-1 and
