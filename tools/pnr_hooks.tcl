@@ -16,3 +16,11 @@ proc repair_routed {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
     -extract_args [list -ext_model_file $rules]
 }
+
+# laypnr's own bound on a net's wire: routed first, it gives way last and
+# runs at most this many um. Takes a dict of net names and lengths.
+proc bound_wire_lengths {lengths} {
+  dict for {name um} $lengths {
+    set_net_routing -max_length $um [get_nets $name]
+  }
+}
