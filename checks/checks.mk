@@ -106,19 +106,25 @@ check-routed: $(ROUTE_REPORT) $(ROUTED_DEF)
 # each, and the project's own checks. Revision B is the ECO on the base's routed
 # layouts, with the ECO check and the equivalence of its netlists to the RTL.
 # It runs outside the landing test; a failure in any step is the next work.
-# RECORD=1 writes the runs' figures to runs/signoff.csv, and
-# SIGNOFF_REVISIONS=base leaves revision B out.
+# RECORD=1 writes the runs' figures to runs/signoff.csv. SIGNOFF_REVISIONS=base
+# leaves revision B out; SIGNOFF_REVISIONS=revb still builds the base layouts,
+# on which revision B's ECO runs, but judges revision B alone.
 OWN_CHECKS        = check-floorplan check-routed check-vt check-hold-buffers check-clock-slew check-scan-shift
 SIGNOFF_REVISIONS = base revb
+signoff_base = $(filter base,$(SIGNOFF_REVISIONS))
 
 signoff:
 	@failed=""; \
 	$(MAKE) route abstract LEVEL=dmap_slice || exit 1; \
-	$(MAKE) -k $(OWN_CHECKS) LEVEL=dmap_slice || failed="$$failed slice-own-checks"; \
-	signoff run signoff/dmap_slice.toml -j $(THREADS) $(if $(RECORD),--record) || failed="$$failed slice-signoff"; \
+	if [ -n "$(signoff_base)" ]; then \
+	  $(MAKE) -k $(OWN_CHECKS) LEVEL=dmap_slice || failed="$$failed slice-own-checks"; \
+	  signoff run signoff/dmap_slice.toml -j $(THREADS) $(if $(RECORD),--record) || failed="$$failed slice-signoff"; \
+	fi; \
 	$(MAKE) route LEVEL=dmap_top || exit 1; \
-	$(MAKE) -k $(OWN_CHECKS) check-reset-outputs check-flat-timing LEVEL=dmap_top || failed="$$failed top-own-checks"; \
-	signoff run signoff/dmap_top.toml -j $(THREADS) $(if $(RECORD),--record) || failed="$$failed top-signoff"; \
+	if [ -n "$(signoff_base)" ]; then \
+	  $(MAKE) -k $(OWN_CHECKS) check-reset-outputs check-flat-timing LEVEL=dmap_top || failed="$$failed top-own-checks"; \
+	  signoff run signoff/dmap_top.toml -j $(THREADS) $(if $(RECORD),--record) || failed="$$failed top-signoff"; \
+	fi; \
 	if [ -n "$(filter revb,$(SIGNOFF_REVISIONS))" ]; then \
 	  $(MAKE) eco eco-abstract LEVEL=dmap_slice || exit 1; \
 	  $(MAKE) -k check-eco own-checks-revb eco-equiv LEVEL=dmap_slice || failed="$$failed slice-revb-own-checks"; \

@@ -58,6 +58,11 @@ ECO_NEW_LIMIT_PCT = 3
 # where it turns.
 ECO_DETOUR_REACH  = 3
 ECO_DETOUR_BUFFER = BUFx6f_ASAP7_75t_L
+# The routers may make way for the changed nets by moving wires that are
+# there. The clock network's nets may grow by ECO_WIRE_GROWTH um at most, and
+# the changed nets are bounded at the length of a detour; both are routed
+# first.
+ECO_WIRE_GROWTH   = 0.5
 # the top's hold repair takes the kit's delay cells, as its base flow does
 eco_free_cells_dmap_top = HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
 ECO_FREE_CELLS    = $(eco_free_cells_$(LEVEL))
@@ -67,15 +72,16 @@ eco_hold_cell_dmap_top   = HB1xp67_ASAP7_75t_R
 ECO_HOLD_CELL     = $(eco_hold_cell_$(LEVEL))
 
 ECO_INPUTS   = $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.spef $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) \
-               eco/eco.tcl $(COMMON)/helpers.tcl $(COMMON)/closing.tcl $(STAMP_COMMON) \
+               eco/eco.tcl $(COMMON)/helpers.tcl $(COMMON)/closing.tcl $(PNR_HOOKS) $(STAMP_COMMON) \
                $(ECO_LIBS_SS) $(ECO_LIBS_FF) $(EXTRACTION_RULES)
 ECO_SETTINGS = LEVEL LEVEL_TOP VTS DONT_USE TOOL_VERSIONS CASE_PORTS ROUTING_LAYERS CLOCK_LAYERS FILL_CELLS \
-               ECO_SLEW_TARGET ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_MOVES ECO_MOVE_LIMIT ECO_NEW_LIMIT_PCT ECO_DETOUR_REACH ECO_DETOUR_BUFFER \
-               ECO_FREE_CELLS ECO_HOLD_CELL ECO_ROUNDS ECO_LIBS_SS ECO_LIBS_FF
+               ECO_SLEW_TARGET ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_MOVES ECO_MOVE_LIMIT ECO_NEW_LIMIT_PCT ECO_DETOUR_REACH ECO_DETOUR_BUFFER ECO_WIRE_GROWTH \
+               ECO_FREE_CELLS ECO_HOLD_CELL ECO_ROUNDS ECO_THREADS ECO_LIBS_SS ECO_LIBS_FF
 eco_env = ECO_START=$(ECO_DIR)/eco_start.txt SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT) \
           LIBS_SS="$(ECO_LIBS_SS)" LIBS_TT="$(ECO_LIBS_TT)" LIBS_FF="$(ECO_LIBS_FF)" \
           ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
           ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) ECO_NEW_LIMIT_PCT=$(ECO_NEW_LIMIT_PCT) ECO_DETOUR_REACH=$(ECO_DETOUR_REACH) ECO_DETOUR_BUFFER=$(ECO_DETOUR_BUFFER) \
+          ECO_WIRE_GROWTH=$(ECO_WIRE_GROWTH) \
           ECO_FREE_CELLS="$(ECO_FREE_CELLS)" ECO_HOLD_CELL=$(ECO_HOLD_CELL)
 
 # The base is rebuilt by its own flow, in a make of its own, since the slice's
@@ -95,6 +101,10 @@ $(ECO_DIR)/eco.stamp: FORCE $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) | eco-base $(ECO_DI
 # extraction, until a round meets every limit or ECO_ROUNDS have run. A round
 # whose misses do not fall is stopped, and the round before it stands.
 ECO_ROUNDS  = 6
+# The router's result depends on its thread count, and the band above the
+# variance SRAMs turns small differences into picoseconds, so the rounds run
+# at a count of their own whatever THREADS is.
+ECO_THREADS = 4
 ECO_RESULTS = final.odb final.def final.v final.spef eco.rpt eco_paths.rpt eco_steps.rpt
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
@@ -102,7 +112,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
 	@rm -f $(ECO_DIR)/eco_start.txt; input=$(ECO_BASE_DIR); start=$$(date +%s); \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  output=$(ECO_DIR)/round$$round; rm -rf $$output; mkdir -p $$output; \
-	  $(eco_env) ECO_IN=$$input ECO_OUT=$$output $(call run_pnr,$$output/eco,eco/eco.tcl); \
+	  $(eco_env) ECO_IN=$$input ECO_OUT=$$output $(call run_pnr,$$output/eco,eco/eco.tcl,$(ECO_THREADS)); \
 	  verdict=$$(awk '$$1 == "verdict" { print $$2 }' $$output/eco.rpt); \
 	  echo "round $$round: $$verdict, misses $$(awk '$$1 == "misses" { print $$2 }' $$output/eco.rpt)"; \
 	  [ "$$verdict" = not_converging ] && break; \

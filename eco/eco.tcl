@@ -1,5 +1,6 @@
 source $env(COMMON)/helpers.tcl
 source $env(COMMON)/closing.tcl
+source $env(PNR_HOOKS)
 
 set in  $env(ECO_IN)
 set out $env(ECO_OUT)
@@ -594,6 +595,33 @@ foreach name [dict keys $touched] {
 }
 puts "eco: nets with changed pins: [dict size $touched], wires taken off: $rewired"
 
+# The routers move wires that are already there to make way for the changed
+# nets (the incremental global route takes parts of them off), and a clock net
+# of the frozen tree that they lengthened broke the slew limit. The clock
+# network's nets are therefore bounded at their length plus ECO_WIRE_GROWTH um,
+# and the changed nets at the length that counts as a detour, so that they run
+# where the repairs' estimate put them: both go first, and the nets without a
+# bound make way.
+proc wire_um {net} {
+  expr {double([[$net getWire] getLength]) / [[$net getBlock] getDbUnitsPerMicron]}
+}
+set bounded {}
+foreach name [dict keys $network_pins] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    dict set bounded $name [format %.3f [expr {[wire_um $net] + $env(ECO_WIRE_GROWTH)}]]
+  }
+}
+set clock_bounded [dict size $bounded]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $bounded $name] || [set box [pin_box $net]] eq ""} continue
+  lassign $box x0 y0 x1 y1
+  dict set bounded $name [format %.3f [expr {(2.0 * ($x1 - $x0 + $y1 - $y0)) / $dbu + $env(ECO_DETOUR_REACH)}]]
+}
+bound_wire_lengths $bounded
+puts "eco: $clock_bounded clock nets and [expr {[dict size $bounded] - $clock_bounded}] changed nets bounded in length"
+
 set congestion [eco_file eco_congestion.rpt]
 global_route -end_incremental -congestion_report_file $congestion
 progress global_route
@@ -601,6 +629,7 @@ step_done global_route
 
 set_routing_layers -signal $env(ROUTING_LAYERS) -clock [join $env(CLOCK_LAYERS) -]
 lassign [split $env(ROUTING_LAYERS) -] bottom top
+
 proc route {} {
   detailed_route -bottom_routing_layer $::bottom -top_routing_layer $::top \
     -output_drc [eco_file eco_route_drc.rpt]
