@@ -96,9 +96,11 @@ run; *planned* means it does not exist yet.
      - Clock-path slew check (make check-clock-slew) on both routed levels,
        run by make signoff (signoff-2): no tree pin over 90 ps at SS, TT or
        FF in either mode, worst at SS 66.5 ps in the slice and 69.3 ps at the
-       top. On revision B's slice one tree pin reads 116.3 ps, because the
-       router lengthened a frozen clock net during the ECO (listed in
-       signoff/pending). Status: covered in the base, open in revision B.
+       top. Revision B's ECO bounds the clock nets' wires before its routes,
+       since without that the router lengthened a frozen clock net and one
+       tree pin read 116.3 ps (revb-eco-3); in make signoff on revision B
+       (signoff-3) no tree pin is over 90 ps at either level, worst at SS
+       70.4 ps in the slice and 69.3 ps at the top. Status: covered.
    * - DR-9
      - Only seven of the eight slice SRAMs fit as first drawn, rotated macros
        lost their supply crossings, and the stated outline gave 48.5%, not 56%.
@@ -122,7 +124,9 @@ run; *planned* means it does not exist yet.
        signoff. In signoff-2 both pass: hold buffers take 2.99% of the
        slice's cell area and 5.92% of the top's, and flat timing passes all
        four sessions with hold at FF +11.9 ps (Make signoff, in the runs
-       folder). Status: covered.
+       folder). On revision B (signoff-3) hold buffers take 2.99% and 5.92%,
+       and flat timing passes all four sessions with hold at FF +6.9 ps under
+       the 10 ps uncertainty. Status: covered.
    * - DR-11
      - WINDOW fitted to the synthesized count overshoots by a window step,
        because scan and repair add 8 to 24%.

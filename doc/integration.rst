@@ -10,11 +10,12 @@ what chip integration needs beyond them: the views, the pins, clocks and
 budgets, reset and scan, the power feed, the keep-out, revision B, and which
 figures are estimates.
 
-Figures name the run that made them. signoff-2, flat timing within it,
-revb-eco-3 and revb-so-1 are described in the Runs table in ``runs/``.
-handoff-2 is a run of ``make handoff REVISION=base`` and ``make check-handoff
-REVISION=base`` on the layouts of signoff-2, in the build folder that repeats
-them byte for byte. Pin positions did not change from the earlier runs that
+Figures name the run that made them. signoff-2, flat timing within it, and
+signoff-3, the run of revision B, are described in the Runs table in
+``runs/``. handoff-2 is a run of ``make handoff REVISION=base`` and
+``make check-handoff REVISION=base`` on the layouts of signoff-2, in the build
+folder that repeats them byte for byte, and handoff-3 the same with
+``REVISION=revb`` on signoff-3's layouts, in its own build folder. Pin positions did not change from the earlier runs that
 some tables below name (slice-route-9, top-route-10, flat-2), since the
 floorplan and pins are the same.
 
@@ -278,11 +279,16 @@ base as follows.
   of its cell area, and the netlist is proved equivalent to the unchanged RTL.
 
 Its SDC is the base's with these two values changed, written by the ECO beside
-each level's layout. Revision B is not signed off. On revb-eco-3 the top meets
-setup with 9.3 ps and hold with 6.7 ps of its own, but the slice stays 1.3 ps
-short of setup at SS, with four pins over 90 ps, one of them on its clock tree,
-so the slice's revision B Liberty gives its clock pin a minimum period 1.9 ps
-over 709 ps (revb-so-1). Its views have not been handed over.
+each level's layout. Revision B is not signed off. On signoff-3's layouts the
+top meets every limit of its own, and flat timing of both levels passes all
+four sessions (setup 3.6 ps at SS in func, hold 6.9 ps at FF with the 10 ps
+uncertainty). The slice alone stays 2.1 ps short of setup at SS, from a
+variance SRAM's read data to the other variance SRAM's write data, and has
+one data pin at 105.4 ps, so the slice's revision B Liberty gives its clock
+pin a minimum period 1.0 ps over 709 ps. Its clock tree meets the 90 ps
+limit (70.4 ps at SS). The views of revision B were built from signoff-3's
+layouts (handoff-3) and every handed-over SDC reads in a plain timer; they are
+handed over with these misses open.
 
 Estimates
 ---------

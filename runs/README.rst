@@ -104,6 +104,13 @@ revb-eco-3    2026-12-26 7a04978 dmap_top   ECO,         8.6      0.0       6.4 
 revb-so-1     2026-12-26 7a04978 dmap_slice sign-off     -1.3     -2.3      4.8      not read 0       65,021 18,371
 revb-so-1     2026-12-26 7a04978 dmap_top   sign-off,    9.3      0.0       6.7      not read not run 25,842 103,532
                                             no drc
+revb-eco-4    2026-12-26 6697140 dmap_slice ECO,         -1.0     -1.0      6.9      not read 0       65,023 18,371
+                                            detailed
+                                            route
+signoff-3     2026-12-26 6697140 dmap_slice ECO,         -2.1     -2.7      6.8      not read 0       65,023 18,371
+                                            sign-off
+signoff-3     2026-12-26 6697140 dmap_top   ECO,         9.3      0.0       6.7      not read 0       25,842 103,532
+                                            sign-off
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -208,3 +215,15 @@ change). The slice's rounds of revb-eco-2 were overwritten by revb-eco-3, so its
 TNS was not kept. revb-so-1 is the sign-off command on revb-eco-3: the slice's
 whole run, and the top's run of every group but drc, with its setup and hold
 at SS and FF; the top's drc then passed in a run of its own. Both are described in Revision B ECO.
+
+revb-eco-4 is the row of trial 4f, the ECO with the clock nets and the changed
+nets bounded in length, on the build folder's copy of signoff-2's slice
+layout; its thirteen other trials (4a to 4n) are in Revision B ECO with their
+figures. signoff-3 is ``make signoff SIGNOFF_REVISIONS=revb`` on a clean
+checkout of 6697140: it rebuilt the base layouts to signoff-2's final DEFs,
+byte for byte, ran the ECO at both levels, repeating revb-eco-4 figure for
+figure at the slice, and judged revision B; its rows give sign-off's setup,
+TNS and hold, and the top's setup is its own paths', with the slice's minimum
+period -1.0 ps. handoff-3 built revision B's hand-off views from signoff-3's
+layouts and read every handed-over SDC in a plain timer, 12 of 12 sessions.
+Both are described in Make signoff.

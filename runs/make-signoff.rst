@@ -149,3 +149,92 @@ Both final DEFs equal those that the build folder made from the same commit
 at the same thread count, byte for byte, so the further DRC draws and
 revision B's ECO runs stand on these layouts. runs/signoff.csv holds
 signoff-2's figures.
+
+signoff-3
+---------
+
+signoff-3 is ``make signoff THREADS=6 RECORD=1 SIGNOFF_REVISIONS=revb`` on a
+clean checkout of ``6697140`` in a build folder of its own. It rebuilt both
+base layouts, which came out equal to signoff-2's final DEFs byte for byte,
+ran revision B's ECO on them (the slice in four rounds, of which the third
+stands, and the top in one), and judged revision B alone. It took 2 hours
+17 minutes and ended ``make signoff: failed: slice-revb-signoff
+top-revb-signoff``:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 390 s
+         fail slew/func/SS: 1 pins over; worst rebuffer4197/A 0.1054 ns (at most 0.09)
+   OPEN  slack        35 of 36 items passed, 393 s
+         fail setup/func/SS: -0.00208 ns (at least 0),
+         u_variance_map.g_bank[0].u_acc.u_macro/rd_out[6] to
+         u_variance_map.g_bank[1].u_acc.u_macro/wd_in[15]; 2 of 14882 endpoints
+         miss, by 0.002698 ns in all
+   SIGNOFF FAIL dmap_slice_revb (not signed off): 26 passed; failed: record;
+   open: slack, electrical
+
+   OPEN  slack        35 of 36 items passed, 189 s
+         fail min_period/func/SS: -0.000965 ns (at least 0), u_slice_0/clk
+   PASS  drc          3 of 3 items passed, 2451 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL dmap_top_revb (not signed off): 27 passed; failed: record;
+   open: slack, levels
+
+The record items failed on the pending rows that said runs/signoff.csv held
+no revision B figures: the run wrote them (``--record``), and the rows were
+taken out after it, so a run on the later commits reads those items as
+passed or failed on the figures alone. Every own check passed:
+
+========================== ========================== ==========================
+Step                       dmap_slice, revision B     dmap_top, revision B
+========================== ========================== ==========================
+ECO                        3 of 4 rounds, 548 s;      1 round, met
+                           setup -1.0 ps, 1 slew pin
+ECO check                  11 of 11                   11 of 11
+Equivalence to RTL         equivalent                 equivalent
+SLVT share                 10.5%                      3.9%
+Hold-buffer area           2.99%                      5.92%
+Clock-path slew (SS)       70.4 ps, no pin over 90    69.3 ps, no pin over 90
+Scan shift                 4 of 4 chains              20 of 20 chains
+Reset outputs              not run at this level      6 of 6 outputs known
+Flat timing                not run at this level      4 of 4 sessions passed
+Sign-off                   open: slack, electrical    open: slack, levels
+========================== ========================== ==========================
+
+============================ =============== ===============
+Sign-off figure              dmap_slice      dmap_top
+============================ =============== ===============
+Setup slack, func SS         -2.1 ps         9.3 ps (the
+                                             slice's minimum
+                                             period -1.0 ps)
+Hold slack, worst (FF)       6.8 ps          6.7 ps
+Clock latency, skew (SS)     220.4, 53.9 ps  456.9, 23.9 ps
+Static IR drop               0.46%           1.16%
+Power                        72.4 mW         337.2 mW
+Cells in the level           65,023          25,842
+drc                          pass, default   pass, default
+                             draw            draw
+============================ =============== ===============
+
+The flat timing sessions of revision B, with the 10 ps hold uncertainty:
+
+============ ========== ==========
+Session      Setup WNS  Hold WNS
+============ ========== ==========
+SS func      3.6 ps     22.8 ps
+FF func      105.1 ps   6.9 ps
+SS shift     2466.1 ps  22.8 ps
+FF shift     2707.6 ps  6.9 ps
+============ ========== ==========
+
+Flat timing reads 3.6 ps at SS in func where the slice alone reads -1.0 ps in
+the flow and -2.1 ps in sign-off: its worst path is another one
+(``rd_out[28]`` of a symbol-buffer SRAM to ``addr_in[4]`` of a variance SRAM
+in ``u_slice_0``), and the slice's failing path does not fail there. Why the
+two analyses differ on that path was not examined; the slice's own sign-off
+is the one that decides. handoff-3 then built
+revision B's hand-off views from these layouts in the same build folder
+(``make handoff REVISION=revb``, 12 minutes) and read each handed-over SDC in
+a plain timer (``make check-handoff REVISION=revb``, 12 of 12 sessions, the
+worst setup and hold slack equal to the committed SDC's). runs/signoff.csv
+now holds signoff-2's base figures and signoff-3's revision B figures.

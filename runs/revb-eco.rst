@@ -7,8 +7,9 @@ slice's views). Its constraints are the base's, written by make into the
 revision B folder with a hold uncertainty of 10 ps on every clock and a design
 slew limit of 90 ps. A round reads the routed database with its extraction,
 repairs slew to 85 ps, hold to 5 ps over the new uncertainty and setup by
-sizing, legalizes the new and resized cells, routes the changed nets, fills
-and extracts again. Rounds follow each other on the last one's layout until
+sizing, legalizes the new and resized cells, routes the changed nets (since
+revb-eco-4 with the clock network's nets and the changed nets bounded in
+length), fills and extracts again. Rounds follow each other on the last one's layout until
 one meets every limit, or until a round's misses stop falling, when the round
 before it stands.
 
@@ -219,17 +220,135 @@ The record items fail because runs/signoff.csv holds no revision B figures
 yet. Each miss stands in ``signoff/pending``.
 
 
+Bounded wires (revb-eco-4)
+--------------------------
+
+revb-eco-3 showed the routers moving wires that were already there to make
+way for the ECO's new ones: the frozen clock net ``clknet_2_1__f__007666_``
+went from 135.0 to 164.7 um. The ECO's log names the step: the incremental
+global route takes parts of wires off unchanged nets (167 nets in the first
+round, against the 92 whose wires the ECO took off itself), and the detailed
+route then routes them again. The router's own bound on a net's length
+(``bound_wire_lengths`` in ``tools/``) makes a net go first and give way last.
+revb-eco-4 tried bounds on three sets of nets, each set before the
+incremental global route ends: the clock network's 536 nets at their length
+plus 0.5 um, the changed nets at the length that counts as a detour (twice
+their pins' half perimeter plus 3 um), and the unchanged nets of paths within
+a few ps of the setup limit at their length plus 0.5 um. The trials ran on the
+build folder's copies of signoff-2's layouts at 4 threads, in scratch
+folders, with the ECO scripts of the working tree; 4f's scripts are those of
+6697140.
+
+======= ============================================ ======== ===== ====== ==========
+Trial   Change                                       Setup    Slew  Tree   Outcome
+                                                     (ps)     pins  slew
+                                                                    (ps)
+======= ============================================ ======== ===== ====== ==========
+4a      clock and near nets (10 ps), bounded after   -20.6    10    117.7  stopped
+        the incremental global route                                       after 1
+4b      clock and near nets (10 ps), bounded before  -9.7     9     70.2   round 2
+                                                                           stands
+4c      clock nets alone                             -5.6     9     70.0   round 1
+                                                                           stands
+4d      clock nets, setup margin 5 ps                -15.3    16    68.1   stopped
+                                                                           after 1
+4e      clock and near nets (10 ps), setup margin    -11.8    14    66.9   stopped
+        5 ps                                                               after 1
+4f      clock and changed nets                       -1.0     1     70.5   round 3
+                                                                           stands,
+                                                                           committed
+4g      clock, changed and near nets (10 ps)         -22.7    21    68.8   stopped
+                                                                           after 1
+4h      4f, and a buffer in the middle of a wire     -1.0     1     70.5   same as 4f
+        that winds inside its pins' box
+4i      4f, and buffering in the setup repair        -1.1     1     70.3   same as 4f,
+                                                                           stopped
+                                                                           after 2
+4j      4f, and a buffer on each net whose upsized   -1.1     1     70.3   round 3
+        driver found no room                                               -23.6 ps,
+                                                                           round 2
+                                                                           stands
+4k      4f, and a second try for each cell put       0.4      15    68.2   round 1
+        back, alone, along its row                                         stands
+4l      4k with a setup margin of 3 ps               -3.0     9     80.6   round 2
+                                                                           stands
+4m      4f and near nets (3 ps, 514 nets)            -0.9     4     69.1   round 2
+                                                                           stands
+4n      4f and near nets (5 ps, 901 nets)            -0.9     1     68.6   round 3,
+                                                                           stopped
+                                                                           in 4
+======= ============================================ ======== ===== ====== ==========
+
+Setup is the flow's at SS after extraction, slew pins those over 90 ps at SS,
+and tree slew the worst pin of the clock network at SS, all of the round that
+stands. A trial stopped by hand was stopped once it was clearly worse than 4f,
+or once its rounds repeated 4f's.
+
+Bounding the clock nets before the global route ends holds the tree: the net
+keeps 134.4 um in 4f, and the worst tree pin stays between 66.9 and 70.5 ps
+in every trial from 4b on but 4l (80.6 ps), against 117.7 ps when the bound
+came after it (4a). Bounding the
+near nets costs the changed nets, which then detour (4b, 4e, 4g); bounding
+the changed nets at a detour's length keeps the new wires where the repairs'
+estimate put them (4f: 0.1 ps and 11 pins after the first round, against
+-5.6 ps and 9 pins in 4c). Setup margin, buffering in the setup repair, a
+second place for cells put back and bounds on fewer near nets gave nothing
+better than 4f.
+
+4f ran in ``make signoff`` as signoff-3 and repeats figure for figure at the
+ECO's own thread count (``ECO_THREADS``, 4). Rounds:
+
+======= ======== ===== ====== ====== ============================================
+Round   Setup    Slew  New    Sized  Steps
+        (ps)     pins  cells  cells
+======= ======== ===== ====== ====== ============================================
+start   5.5      99
+1       0.1      11    45     167    116 drivers, 24 detours, 165 nets changed
+2       -1.1     1     53     191    19 drivers, 3 detours, 31 nets changed
+3       -1.0     1     53     196    6 drivers, 2 nets changed
+4       -1.0     1     53     196    no gain, stopped
+======= ======== ===== ====== ====== ============================================
+
+Two misses are left, both in the band above the variance SRAMs' pin channels:
+
+- Setup at SS, -1.0 ps in the flow and -2.1 ps in sign-off (signoff-3), from
+  ``rd_out[6]`` of ``u_variance_map.g_bank[0].u_acc.u_macro`` to ``wd_in[15]``
+  of ``g_bank[1]``. On signoff-2's layout the same path has 8.2 ps with
+  revision B's constraints. Of the 9.2 ps lost, 8.5 ps are in the wire from
+  ``rd_out[6]`` to ``remap29813/A1``: the net ``_007594_`` kept its pins, but
+  its wire changed (97.5 um before, 97.4 um after), because the routers move
+  unbounded wires to make way. Every cell on the path is SLVT already.
+- One pin over 90 ps, ``rebuffer4197/A`` at 105.4 ps in sign-off, on the net
+  ``net24111``, whose 87.5 um of wire between pins 35 um apart is the base's
+  and was not changed. Its driver, upsized, finds no room within 2 um and is
+  put back; a buffer on the net (4j) sent the next round's new wires round
+  the band, at -23.6 ps.
+
+Against revb-eco-3 (sign-off setup -1.3 ps, four pins over, the clock-path
+check failing), 4f gives up 0.8 ps of setup and gains the frozen tree's slew,
+which its own check passes at every corner and mode (70.4 ps at SS), and
+three of the four slew pins. It is committed for the tree, whose limit holds
+on its own.
+
 What was not checked
 --------------------
 
 - The layouts of revb-eco-1 have not been through the sign-off command, the
-  ECO check or the own checks; those of revb-eco-3 have, as above.
-  Sign-off's extraction has read up to 4 ps more slew than the flow's, which
-  the 85 ps slew target allows for.
+  ECO check or the own checks; those of revb-eco-3 have, as above, and those
+  of revb-eco-4's trial 4f have, in signoff-3 (Make signoff). The other trials
+  of revb-eco-4 were judged on the flow's extraction alone, and only 4f had a
+  sign-off run of slack and electrical before signoff-3, with the same
+  figures. Sign-off's extraction has read up to 4 ps more slew than the
+  flow's, which the 85 ps slew target allows for, and 1.1 ps less setup on
+  4f's worst path.
 - The equivalence check of revb-eco-1's netlists did not finish; revb-eco-3's
-  are equivalent at both levels.
-- The slice's revision B drc ran on the default draw of windows only, and the
-  top's drc in a run of its own (``--only drc``), after the top's other groups.
-- revb-eco-1's slice was 2.0 ps short of setup with one pin at 112.9 ps, and
-  revb-eco-3's is 1.3 ps short in sign-off with four pins over 90 ps; the
-  slice's revision B is not signed off.
+  and signoff-3's are equivalent at both levels.
+- Revision B's drc ran on the default draw of windows only, at both levels.
+- The slice's revision B is not signed off: revb-eco-1's slice was 2.0 ps
+  short of setup in the flow with one pin at 112.9 ps, revb-eco-3's 1.3 ps
+  short in sign-off with four pins over 90 ps, and revb-eco-4's (signoff-3)
+  2.1 ps short with one pin at 105.4 ps.
+- The routers' bound on a net's length is a request that they keep to as far
+  as they can. The ECO does not check afterwards that a bounded net kept its
+  bound; the clock-path slew check and the ECO check, which compares the
+  clock network's cells and connections, are what judge the tree.

@@ -14,6 +14,21 @@ dmap_slice,setup_slack_ns,0.003745
 dmap_slice,synth_cells,48785
 dmap_slice,timed_endpoints,29880
 dmap_slice,wire_length_um,331493
+dmap_slice_revb,bench_cycles,4939
+dmap_slice_revb,bench_elements_per_kcycle,3988
+dmap_slice_revb,bench_first_pass_latency_cycles,24
+dmap_slice_revb,cell_area_um2,8485.82
+dmap_slice_revb,core_area_um2,18152.1
+dmap_slice_revb,die_area_um2,18370.8
+dmap_slice_revb,excepted_endpoints,0
+dmap_slice_revb,exceptions,2
+dmap_slice_revb,hold_slack_ns,0.006801
+dmap_slice_revb,period_ns,0.709
+dmap_slice_revb,power_mw,72.3555
+dmap_slice_revb,setup_slack_ns,-0.00208
+dmap_slice_revb,synth_cells,48785
+dmap_slice_revb,timed_endpoints,29880
+dmap_slice_revb,wire_length_um,330668
 dmap_top,bench_cycles,4939
 dmap_top,bench_elements_per_kcycle,3988
 dmap_top,bench_first_pass_latency_cycles,24
@@ -31,3 +46,20 @@ dmap_top,synth_cells,16380
 dmap_top,throughput_gelements_per_s,5.62482
 dmap_top,timed_endpoints,19916
 dmap_top,wire_length_um,246900
+dmap_top_revb,bench_cycles,4939
+dmap_top_revb,bench_elements_per_kcycle,3988
+dmap_top_revb,bench_first_pass_latency_cycles,24
+dmap_top_revb,cell_area_um2,3504.93
+dmap_top_revb,core_area_um2,103319
+dmap_top_revb,die_area_um2,103532
+dmap_top_revb,excepted_endpoints,2
+dmap_top_revb,exceptions,6
+dmap_top_revb,hold_slack_ns,0.006743
+dmap_top_revb,max_delays_ns,0.709
+dmap_top_revb,period_ns,0.709
+dmap_top_revb,power_mw,337.203
+dmap_top_revb,setup_slack_ns,0.009345
+dmap_top_revb,synth_cells,16380
+dmap_top_revb,throughput_gelements_per_s,5.62482
+dmap_top_revb,timed_endpoints,19916
+dmap_top_revb,wire_length_um,246901
