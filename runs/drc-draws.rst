@@ -61,6 +61,59 @@ Judged rules        0          0          0
 Check time          2,312 s    3,377 s    3,347 s
 =================== ========== ========== ==========
 
+Revision B
+----------
+
+On signoff-3's revision B layouts the drc check ran on the default draw in
+the whole runs (6 cores), and again with ``--seed 2`` at both levels and
+``--seed 3`` in the slice, each with its own ``--out`` and ``--only drc`` (3
+or 4 cores). Every draw passed, with markers only in the stock rules, and the
+counts follow the base's: the ECO's changes add no rule class.
+
+=================== ========== ========== ==========
+Slice, revision B   default    seed 2     seed 3
+=================== ========== ========== ==========
+GATE.ACTIVE.S.4     4          4          6
+GATE.S.1            11         0          0
+LIG.LISD.S.7        122        120        110
+LIG.S.4-5           2,009      1,823      1,984
+M1.S.2              2,406      2,166      2,380
+M4.S.3              35         23         23
+M4.S.4              27         17         11
+M4.S.5              959        920        1,160
+V0.S.1              41         35         38
+V2.M3.AUX.2         3,281      3,142      3,119
+V4.M5.AUX.2         6,562      6,334      6,244
+All, stock rules    15,457     14,584     15,075
+Judged rules        0          0          0
+Check time          1,246 s    789 s      951 s
+=================== ========== ========== ==========
+
+=================== ========== ==========
+Top, revision B     default    seed 2
+=================== ========== ==========
+GATE.ACTIVE.S.4     2          0
+GATE.S.1            253        187
+LIG.LISD.S.7        442        482
+LIG.S.4-5           7,092      6,966
+M1.S.2              8,353      8,164
+M4.S.3              115        126
+M4.S.4              53         58
+M4.S.5              2,863      2,725
+M5.S.5              202        218
+V0.S.1              150        155
+V2.M3.AUX.2         22,613     23,273
+V4.M5.AUX.2         50,376     51,526
+V5.M6.AUX.2         11,852     12,192
+V6.M7.AUX.2         32,224     32,000
+V7.M8.AUX.2         134,306    133,089
+All, stock rules    270,896    271,161
+Judged rules        0          0
+Check time          2,451 s    4,141 s
+=================== ========== ==========
+
+The counts were taken from each run's list of markers by rule name.
+
 What was not run
 ----------------
 

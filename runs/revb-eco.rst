@@ -343,7 +343,8 @@ What was not checked
   4f's worst path.
 - The equivalence check of revb-eco-1's netlists did not finish; revb-eco-3's
   and signoff-3's are equivalent at both levels.
-- Revision B's drc ran on the default draw of windows only, at both levels.
+- Revision B's drc ran on three draws of windows in the slice and two at the
+  top (DRC on further window draws); other windows were not checked.
 - The slice's revision B is not signed off: revb-eco-1's slice was 2.0 ps
   short of setup in the flow with one pin at 112.9 ps, revb-eco-3's 1.3 ps
   short in sign-off with four pins over 90 ps, and revb-eco-4's (signoff-3)
