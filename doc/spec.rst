@@ -413,7 +413,9 @@ F13   acc       20-bit add with forwarding; accumulator write
 In F13 the adder's operand is the running sum when the item's bank and group
 equal the previous accumulated item's and no variance write has reached that
 bank since; otherwise it is the word read in F12. The sum is written back in the
-same stage, so the map always holds the running sum. The top spaces feedback
+same stage, so the map always holds the running sum. Each bank's accumulator
+takes a write word of its own, the running sum or that bank's own sum, so that
+no path leads from one bank's read data to the other bank's write data. The top spaces feedback
 items at least two cycles apart, so an accumulator read never meets the previous
 item's write.
 
@@ -869,10 +871,19 @@ the two arrays set off by half that pitch, and none over the keep-out.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5dc3e79``, the last change to ``rtl/``, with the
+The RTL was frozen at commit ``5dc3e79`` with the
 outlines below. From the freeze on, an RTL change needs a reason from a report,
-a review or a failing test, and is listed in this section with that reason. No
-change has been made since.
+a review or a failing test, and is listed in this section with that reason.
+
+===================================================== =========================================
+Change after the freeze                               Report that asked for it
+===================================================== =========================================
+Each variance bank's accumulator takes its own write  Revision B's sign-off of the slice in
+word (the running sum or its own bank's sum) in       signoff-3, -2.1 ps at SS from rd_out[6]
+place of one word shared by both banks                of g_bank[0].u_acc to wd_in[15] of
+                                                      g_bank[1].u_acc, a path that never
+                                                      carries a written value
+===================================================== =========================================
 
 ============= ======================
 Outline       Size

@@ -28,7 +28,7 @@ module dmap_feedback_unit (
   output wire        acc_write,
   output wire        acc_write_bank,
   output wire [7:0]  acc_write_group,
-  output wire [31:0] acc_write_word,
+  output wire [63:0] acc_write_word,
   input  wire [63:0] acc_rdata
 );
 
@@ -241,11 +241,17 @@ module dmap_feedback_unit (
   wire [31:0] bank1_sum   = accumulate(acc_rdata[63:32], power_f12);
   wire [31:0] new_word    = forward_f12 ? running_sum : location[12][8] ? bank1_sum : bank0_sum;
 
+  // Each bank gets a write word of its own, taken from its own sum or the
+  // running sum, so that no path leads from one bank's read data to the other
+  // bank's write data. A bank is only written when the item's bank bit names it.
+  wire [31:0] bank0_word  = forward_f12 ? running_sum : bank0_sum;
+  wire [31:0] bank1_word  = forward_f12 ? running_sum : bank1_sum;
+
   // a full word is written back unchanged
   assign acc_write       = item_live[12];
   assign acc_write_bank  = location[12][8];
   assign acc_write_group = location[12][7:0];
-  assign acc_write_word  = new_word;
+  assign acc_write_word  = {bank1_word, bank0_word};
 
   always @(posedge stage_clk[13]) begin
     running_word     <= new_word;

@@ -168,7 +168,7 @@ module dmap_slice #(
   wire        feedback_acc_write;
   wire        feedback_acc_write_bank;
   wire [7:0]  feedback_acc_write_group;
-  wire [31:0] feedback_acc_write_word;
+  wire [63:0] feedback_acc_write_word;
   wire [63:0] feedback_acc_rdata;
   wire [31:0] var_s4;
   wire [31:0] acc_s4;

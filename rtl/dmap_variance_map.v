@@ -19,11 +19,11 @@ module dmap_variance_map (
   input  wire        feedback_read_bank,
   input  wire [7:0]  feedback_read_group,
 
-  // feedback write and read data of both banks, F13
+  // feedback write words and read data of both banks, F13
   input  wire        feedback_acc_write,
   input  wire        feedback_write_bank,
   input  wire [7:0]  feedback_write_group,
-  input  wire [31:0] feedback_write_word,
+  input  wire [63:0] feedback_write_word,
   output wire [63:0] feedback_acc_rdata
 );
 
@@ -55,7 +55,7 @@ module dmap_variance_map (
         .we    (clear | (~demap_acc_hit & feedback_write_hit)),
         .addr  (demap_acc_hit ? demap_group
                 : feedback_write_hit ? feedback_write_group : feedback_read_group),
-        .wdata (clear ? 32'd0 : feedback_write_word),
+        .wdata (clear ? 32'd0 : feedback_write_word[32 * bank +: 32]),
         .rdata (acc_rdata[bank])
       );
     end
