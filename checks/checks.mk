@@ -57,7 +57,7 @@ CI_FUNCTION = lock,design,bench,mutants,coverage
 CI_SIGNOFF  = build/signoff
 
 ci:
-	python3 -m pytest -q tests/test_model.py tests/test_revb_limits.py
+	python3 -m pytest -q tests/test_model.py tests/test_revb_limits.py tests/test_verdicts.py
 	signoff run signoff/dmap_slice.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_SIGNOFF)/ci_slice_function
 	signoff run signoff/dmap_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_SIGNOFF)/ci_top_function
 	$(MAKE) place abstract LEVEL=dmap_slice
@@ -112,9 +112,14 @@ check-routed: $(ROUTE_REPORT) $(ROUTED_DEF)
 OWN_CHECKS        = check-floorplan check-routed check-vt check-hold-buffers check-clock-slew check-scan-shift
 SIGNOFF_REVISIONS = base revb
 signoff_base = $(filter base,$(SIGNOFF_REVISIONS))
+signoff_levels = $(if $(signoff_base),dmap_slice dmap_top) $(if $(filter revb,$(SIGNOFF_REVISIONS)),dmap_slice_revb dmap_top_revb)
 
+# The sign-off command exits 0 on SIGNOFF OPEN, so each level's verdict is read
+# from its report, and the design counts as signed off only when every level
+# built ends in SIGNOFF PASS and every own check passed.
 signoff:
 	@failed=""; \
+	rm -f $(foreach name,$(signoff_levels),build/signoff/$(name)/report.json); \
 	$(MAKE) route abstract LEVEL=dmap_slice || exit 1; \
 	if [ -n "$(signoff_base)" ]; then \
 	  $(MAKE) -k $(OWN_CHECKS) LEVEL=dmap_slice || failed="$$failed slice-own-checks"; \
@@ -133,7 +138,9 @@ signoff:
 	  $(MAKE) -k check-eco own-checks-revb eco-equiv LEVEL=dmap_top || failed="$$failed top-revb-own-checks"; \
 	  signoff run signoff/dmap_top_revb.toml -j $(THREADS) $(if $(RECORD),--record) || failed="$$failed top-revb-signoff"; \
 	fi; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level of $(SIGNOFF_REVISIONS) and every own check passed"
+	echo "make signoff: verdict of each level"; \
+	python3 checks/verdicts.py $(foreach name,$(signoff_levels),build/signoff/$(name)) || failed="$$failed verdicts"; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off, failed:$$failed"; exit 1; fi; \
+	echo "make signoff: signed off, every level of $(SIGNOFF_REVISIONS) in SIGNOFF PASS and every own check passed"
 
 .PHONY: signoff
