@@ -40,15 +40,28 @@ check-placed-slack: $(BUILD_DIR)/timing.rpt
 
 .PHONY: check-placed-slack
 
-# layout picture of a level
-PICTURE_DEF   ?= $(CHECK_DEF)
-PICTURE_WIDTH ?= 1400
+# picture of a level
+# PICTURE_KIND=layout draws the cells, SRAMs, hardened blocks and keep-out of
+# the layout, and floorplan adds rows, placement blockages and pins. At the top
+# the slices' SRAMs come from the slice's own DEF, since its abstract has none.
+PICTURE_KIND   ?= layout
+PICTURE_DEF    ?= $(CHECK_DEF)
+PICTURE_PNG    ?= $(BUILD_DIR)/$(PICTURE_KIND).png
+PICTURE_WIDTH  ?= 800
+PICTURE_BLOCKS  = $(basename $(notdir $(LEVEL_BLOCK_LEFS)))
+ifeq ($(LEVEL),dmap_top)
+PICTURE_BLOCK_DEF  ?= build/dmap_slice/final.def
+PICTURE_BLOCK_LEFS ?= $(filter-out $(MACRO_LEFS),$(foreach macro,$(call slice_setting,LEVEL_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef))
+endif
 
-picture: $(PICTURE_DEF)
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(BUILD_DIR)/layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit checks/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
-	  || { tail -5 $(BUILD_DIR)/picture.log; exit 1; }
-	@echo "wrote $(BUILD_DIR)/layout.png"
+# The picture is drawn in the GUI, offscreen, because display controls and
+# highlights do nothing without it.
+picture: $(PICTURE_DEF) $(PICTURE_BLOCK_DEF)
+	PICTURE_KIND=$(PICTURE_KIND) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_BLOCKS="$(PICTURE_BLOCKS)" PICTURE_BLOCK_DEF=$(PICTURE_BLOCK_DEF) PICTURE_BLOCK_LEFS="$(PICTURE_BLOCK_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit checks/picture.tcl \
+	  > $(BUILD_DIR)/picture.log 2>&1 || { tail -5 $(BUILD_DIR)/picture.log; exit 1; }
+	@echo "wrote $(PICTURE_PNG)"
 
 .PHONY: picture
 
