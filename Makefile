@@ -70,6 +70,11 @@ CLOCK_SKEW         = 30
 CLOCK_CLUSTER      = 25
 SETUP_MARGIN       = 10
 HOLD_MARGIN        = 10
+# The repair on extracted wires holds data nets to this slew, below both
+# revisions' limits (120 and 90 ps), so that revision B's ECO need not buffer in
+# the crowded band above the variance SRAMs. Sign-off's extraction reads slews a
+# few percent above the flow's (124 ps where the flow read just under 120).
+ROUTED_SLEW        = 85
 ROUTING_LAYERS     = M2-M7
 ROUTING_ADJUSTMENT = 0.25
 FILL_CELLS         = $(foreach vt,$(VTS),$(foreach cell,FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
@@ -87,7 +92,7 @@ export LEVEL BUILD_DIR FLOW_DIR COMMON THREADS PLATFORM_DIR
 export TOP = $(LEVEL_TOP)
 export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FUNC SDC_SHIFT CASE_PORTS PORT_BUFFER PLACE_DENSITY
 export CLOCK_BUFFERS CLOCK_LAYERS CLOCK_ESTIMATE CLOCK_SLEW CLOCK_SINK_SLEW CLOCK_SKEW CLOCK_CLUSTER SETUP_MARGIN HOLD_MARGIN \
-       ROUTING_LAYERS ROUTING_ADJUSTMENT FILL_CELLS EXTRACTION_RULES PNR_HOOKS
+       ROUTING_LAYERS ROUTING_ADJUSTMENT FILL_CELLS EXTRACTION_RULES PNR_HOOKS ROUTED_SLEW
 export LIBS_SS = $(call corner_libs,SS)
 export LIBS_TT = $(call corner_libs,TT)
 export LIBS_FF = $(call corner_libs,FF)
@@ -159,7 +164,7 @@ SETTINGS_cts       = $(SETTINGS_ALL) LIBS_FF CLOCK_BUFFERS CLOCK_LAYERS CLOCK_ES
                      SETUP_MARGIN HOLD_MARGIN CASE_PORTS
 SETTINGS_grt       = $(SETTINGS_ALL) LIBS_FF CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN CASE_PORTS \
                      ROUTING_LAYERS ROUTING_ADJUSTMENT
-SETTINGS_drt       = $(SETTINGS_ALL) LIBS_FF CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN CASE_PORTS ROUTING_LAYERS FILL_CELLS
+SETTINGS_drt       = $(SETTINGS_ALL) LIBS_FF CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN CASE_PORTS ROUTING_LAYERS FILL_CELLS ROUTED_SLEW
 SETTINGS_vt_recover = $(SETTINGS_ALL) LIBS_FF SETUP_MARGIN CASE_PORTS VT_RECOVER_STEPS VT_RECOVER_SLEW
 SETTINGS_gds       = $(SETTINGS_BASE) LEVEL_TOP MACRO_LEFS CELL_GDS GDS_ALLOW_EMPTY
 SETTINGS_abstract  = $(SETTINGS_ALL) LIBS_TT LIBS_FF
@@ -229,13 +234,13 @@ $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.stamp
 
 # threshold recovery
 # SLVT cells go to LVT, most slack first, where their paths keep SETUP_MARGIN
-# at SS and their output slew stays within VT_RECOVER_SLEW, revision B's
-# transition limit, or where it was. The clock network, the registers and the
+# at SS and their output slew stays within VT_RECOVER_SLEW, the routed repair's
+# target, or where it was. The clock network, the registers and the
 # port paths keep their cells. The flavours share every pin shape, so the wires
 # stay as routed. The stage writes final.odb, final.def, final.v, final.spef
 # and final.rpt.
 VT_RECOVER_STEPS = SL-L
-VT_RECOVER_SLEW  = 90
+VT_RECOVER_SLEW  = $(ROUTED_SLEW)
 export VT_RECOVER_STEPS VT_RECOVER_SLEW
 
 $(BUILD_DIR)/vt_recover.stamp: $(BUILD_DIR)/drt.odb

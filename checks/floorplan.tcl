@@ -287,7 +287,8 @@ if {$level eq "dmap_slice"} {
   check_sram_column "west buffer SRAMs" $west east
   check_sram_column "east buffer SRAMs" $east west
 
-  # variance map: on the south edge, as two facing pairs
+  # variance map: on the south edge, as two pairs back to back, with the ACC
+  # pin columns facing each other across the logic between the pairs
   set south_ok 1
   set xs {}
   foreach inst $variance {
@@ -295,15 +296,27 @@ if {$level eq "dmap_slice"} {
     if {$y0 - $die_y0 > 3.0} {
       set south_ok 0
     }
-    lappend xs [list $x0 [$inst getOrient]]
+    regexp {g_bank\\?\[([01])\\?\]\.u_(var|acc)\.} [$inst getName] -> bank kind
+    lappend xs [list $x0 $x1 [$inst getOrient] "$kind$bank"]
   }
+  set xs [lsort -real -index 0 $xs]
   set orients {}
-  foreach pair [lsort -real -index 0 $xs] {
-    lappend orients [lindex $pair 1]
+  set names {}
+  foreach entry $xs {
+    lappend orients [lindex $entry 2]
+    lappend names [lindex $entry 3]
   }
+  set gaps {}
+  foreach {west east} $xs {
+    lappend gaps [format %.2f [expr {[lindex $east 0] - [lindex $west 1]}]]
+  }
+  set abutted [expr {[llength $gaps] == 2 && max(abs([lindex $gaps 0]), abs([lindex $gaps 1])) <= 0.5
+                     && min([lindex $gaps 0], [lindex $gaps 1]) >= 0}]
   rule "variance SRAMs on south edge" $south_ok "lowest edges within 3 um of the die"
   check_sram_column "variance SRAMs" $variance ""
-  rule "variance SRAMs face in pairs" [expr {$orients eq {MY R0 MY R0}}] "west to east: $orients"
+  rule "variance SRAMs back to back" [expr {$orients eq {R0 MY R0 MY} && $abutted}] \
+    "west to east: $orients, gaps within pairs $gaps um"
+  rule "variance ACC pins face inward" [expr {$names eq {var0 acc0 acc1 var1}}] "west to east: $names"
 
   # pins on the north edge, none under the keep-out span
   set edges [pin_edges]

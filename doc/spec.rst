@@ -792,10 +792,19 @@ Symbol buffer, banks 0-1 West edge, bank 0 in the south corner and bank 1
                          face east
 Symbol buffer, banks 2-3 East edge in the same order, upright (R0)
 Variance map, bank 0     South edge, centred on a third of the width, VAR
-                         (MY) and ACC (R0) facing each other across an
-                         8.64 um pin channel that holds only buffers
-Variance map, bank 1     The same, centred on two thirds of the width
+                         (R0, pins west) and ACC (MY, pins east) back to
+                         back, ACC 8.64 um east of VAR
+Variance map, bank 1     South edge, centred on two thirds of the width, ACC
+                         (R0, pins west) and VAR (MY, pins east) back to back
 ======================== ====================================================
+
+Each variance macro's pin column faces open core. Both ACC columns face the
+stretch between the pairs, where the feedback unit's adders and the demap read
+mux are placed, because the accumulator's read-modify-write and its address
+from the symbol buffer are the slice's tightest SRAM paths. The VAR words have
+most of a cycle to spare and are read around the pairs. The two macros of a pair
+stand on the 0.432 um grid with a 0.28 um gap, and their M4 supply stripes meet
+end to end on the same nets.
 
 The two SRAMs of a symbol-buffer column do not abut, because abutted macros
 would put one's VDD stripe 48 nm from the other's VSS stripe on M4, closer than
@@ -849,8 +858,12 @@ top's budgets and the top's sign-off closes them with each slice as a block.
 The clock trees of both levels are built to 85 ps of transition at SS, below the
 90 ps clock-path limit that both revisions' constraints carry, so that revision
 B, whose ECO may not touch the tree, inherits a legal tree. Data nets are
-repaired to about 100 ps, below the 120 ps limit, so that revision B's 90 ps
-limit can be met by resizing and buffering.
+repaired on the routed wires to 85 ps at both levels, and the threshold recovery
+keeps that figure, so that revision B's 90 ps limit holds without buffering in
+the ECO. A target of 100 ps left 18 pins of the slice between 90 and 100 ps, and
+mending them in revision B's ECO cost 8.3 ps of setup in its first round
+(Slice floorplan and slew target, in the runs folder). Sign-off's extraction reads slews a few percent above the
+flow's, which the 5 ps below 90 ps allows for.
 
 The top's tree is balanced against the insertion delay that each slice's clock
 pin shows in the slice's routed views. The latest arrival that a view gives

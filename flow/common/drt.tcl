@@ -14,7 +14,12 @@ lassign [split $env(ROUTING_LAYERS) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc [report_file drt_route_drc]
 
-# repair on extracted wires, ahead of the fill
+# repair on extracted wires, ahead of the fill, to the routed slew target
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $env(ROUTED_SLEW) [current_design]
+}
+set_scene func_SS
 lift_case
 repair_routed $env(SETUP_MARGIN) $env(HOLD_MARGIN) $env(EXTRACTION_RULES)
 read_scenes

@@ -33,22 +33,26 @@ place_macro -macro_name {u_symbol_buffer.g_bank[2].u_sram.u_macro} -location [li
 place_macro -macro_name {u_symbol_buffer.g_bank[3].u_sram.u_macro} -location [list $east_x $upper_y] -orientation R0
 
 # variance map
-# Each bank's VAR and ACC macros face each other across a pin channel on the
-# south edge, bank 0 at a third of the width and bank 1 at two thirds.
+# Each bank's VAR and ACC macros stand back to back on the south edge, so that
+# both pin columns face open core. Bank 0 (VAR west of ACC) lies at a third of
+# the width and bank 1 (ACC west of VAR) at two thirds, so both ACC columns face
+# the feedback logic between the pairs. The second macro of a pair stands one
+# grid step east of the first, and the two macros' M4 supply stripes meet end to
+# end on the same nets.
 set variance_width $env(VARIANCE_SRAM_WIDTH)
-set channel        $env(VARIANCE_CHANNEL)
-set pair_width     [expr {2 * $variance_width + $channel}]
+set pair_step      $env(VARIANCE_PAIR_STEP)
+set pair_width     [expr {$pair_step + $variance_width}]
 # pairs start on a multiple of 0.432 um, where sites and M5 tracks meet
 set step           0.432
 
-foreach bank {0 1} {
-  set center [expr {$core_width * ($bank + 1) / 3.0}]
-  set var_x  [expr {$step * round(($center - $pair_width / 2) / $step)}]
-  set acc_x  [expr {$var_x + $variance_width + $channel}]
-  place_macro -macro_name "u_variance_map.g_bank\[$bank\].u_var.u_macro" -location [list $var_x 0] -orientation MY
-  place_macro -macro_name "u_variance_map.g_bank\[$bank\].u_acc.u_macro" -location [list $acc_x 0] -orientation R0
-
-  # only buffers go into the channel, so that logic does not crowd the pins
-  create_blockage -soft -region [list [expr {$var_x + $variance_width + $halo}] 0 \
-                                      [expr {$acc_x - $halo}] $sram_height]
+foreach bank {0 1} center $env(VARIANCE_PAIR_CENTERS) {
+  set west_x [expr {$step * round(($core_width * $center - $pair_width / 2) / $step)}]
+  set east_x [expr {$west_x + $pair_step}]
+  if {$bank == 0} {
+    set order {u_var u_acc}
+  } else {
+    set order {u_acc u_var}
+  }
+  place_macro -macro_name "u_variance_map.g_bank\[$bank\].[lindex $order 0].u_macro" -location [list $west_x 0] -orientation R0
+  place_macro -macro_name "u_variance_map.g_bank\[$bank\].[lindex $order 1].u_macro" -location [list $east_x 0] -orientation MY
 }
