@@ -36,12 +36,16 @@ set_propagated_clock [all_clocks]
 # worst slew by kind of pin
 set worst {}
 set over {}
+set sinks 0
 set no_rise {}
 foreach {name kind} $pins {
   set pin [get_pins $name]
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$kind in {"register clock" "SRAM clock" "block clock"} && ![finite [get_property $pin arrival_max_rise]]} {
-    lappend no_rise $name
+  if {$kind in {"register clock" "SRAM clock" "block clock"}} {
+    incr sinks
+    if {![finite [get_property $pin arrival_max_rise]]} {
+      lappend no_rise $name
+    }
   }
   if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 1]} {
     dict set worst $kind [list $name $slew]
@@ -65,9 +69,10 @@ rule "clock-path slew" [expr {[llength $over] == 0}] \
 if {$unbuffered} {
   puts "clock pins without a tree buffer on their way: $unbuffered"
 }
-if {[llength $no_rise]} {
-  puts "clock pins that the timer gives no rising edge: [llength $no_rise], first [lindex $no_rise 0]"
-}
+
+# a clock pin without a rising edge has no setup or hold check, and no rising slew
+rule "clock pins clocked" [expr {[llength $no_rise] == 0}] \
+  "[llength $no_rise] of $sinks register, SRAM and slice clock pins without a rising edge[expr {[llength $no_rise] ? ", first [lindex $no_rise 0]" : ""}]"
 
 # clock arrival at the registers on port paths
 set arrivals {}

@@ -71,22 +71,9 @@ set means [lmap clock [all_clocks] {format "%s %.1f ps" [get_name $clock] [mean_
 unset_case_analysis $entries
 read_parasitics
 
-# Shift holds scan_en at 1, and the timer then passes no rising edge through a
-# clock gate. The case is lifted once the SDC is read, so the registers behind
-# the gates are clocked and every scan flop is timed on its SI and D inputs at
-# the scan clock, a superset of the shift paths. scan_en itself still stays at 1
-# through the shift, so no path from its port is timed.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports $env(FLAT_SHIFT_RELEASED)]
-  set_false_path -from [get_ports $env(FLAT_SHIFT_RELEASED)]
-}
-
 puts "flat timing of $env(TOP) with [llength $blocks] $env(FLAT_BLOCK) netlists, corner $corner, mode $mode"
 puts "clocks $env(FLAT_CLOCKS), parasitics $env(FLAT_PARASITICS)"
 puts "port budgets from the mean clock arrival at the top's registers: [join $means {, }]"
-if {$mode eq "shift"} {
-  puts "case on $env(FLAT_SHIFT_RELEASED) lifted after the SDC, no path from its port timed"
-}
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]

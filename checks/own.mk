@@ -187,9 +187,8 @@ ifeq ($(LEVEL),dmap_top)
 flat_spef       = $(or $(1),$(2)/netlist/estimated.spef)
 flat_estimated  = $(if $(OWN_SPEF),,top )$(if $(OWN_SLICE_SPEF),,slice)
 
-# the slice's clock port, held at 0 while the SDC is read, and the port whose case is lifted in shift
-FLAT_BLOCK_CLOCK    = clk
-FLAT_SHIFT_RELEASED = scan_en
+# the slice's clock port, held at 0 while the SDC is read
+FLAT_BLOCK_CLOCK = clk
 
 check-flat-timing:
 	@$(MAKE) --no-print-directory own-netlist OWN_ESTIMATE=$(if $(OWN_SPEF),,1) $(call own_closing,check-flat-timing)
@@ -214,7 +213,7 @@ own-flat-sessions:
 	    FLAT_BLOCK_LIBS="$(foreach macro,$(call slice_setting,LEVEL_MACROS),$(LIB_DIR)/$(macro).lib)" \
 	    FLAT_SKIP_LEFS="$(LEVEL_BLOCK_LEFS)" \
 	    FLAT_BLOCK_LEFS="$(foreach macro,$(call slice_setting,LEVEL_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	    FLAT_BLOCK_CLOCK=$(FLAT_BLOCK_CLOCK) FLAT_SHIFT_RELEASED=$(FLAT_SHIFT_RELEASED) FLAT_REPORTS=$(OWN_DIR) \
+	    FLAT_BLOCK_CLOCK=$(FLAT_BLOCK_CLOCK) FLAT_REPORTS=$(OWN_DIR) \
 	    FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS="$(FLAT_PARASITICS)" \
 	    SDC_FUNC=$(OWN_SDC_FUNC) SDC_SHIFT=$(OWN_SDC_SHIFT) \
 	  $(own_openroad) checks/flat_timing.tcl)

@@ -8,8 +8,10 @@ set_max_transition 120 [current_design]
 set_max_transition -clock_path 90 [get_clocks scan_clk]
 
 # mode
-# scan_en is high in shift, so every scan flop takes its SI input and the clock gates stay open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en gets no case, although it stays at 1 through the shift. A case on it
+# disables the clock gates' unconditional CLK to GCLK arc, the only one that
+# rises, and leaves every register behind a gate unclocked. Each scan flop is
+# so timed on both SI and D at the scan clock, a superset of the shift paths.
 
 # port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

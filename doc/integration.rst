@@ -68,8 +68,9 @@ the committed SDC line for line.
 ``make check-handoff REVISION=...`` reads every handed-over SDC in ``sta`` with
 the level's netlist, Liberty and SPEF, where no file may be sourced, and holds
 it to a session of the committed SDC with the helper. Every object must match,
-no endpoint that the committed SDC constrains may be left unconstrained, and
-the worst setup and hold slack must agree within 1 ps. ``make
+no endpoint that the committed SDC constrains may be left unconstrained, every
+register clock pin must get a rising clock edge, and the worst setup and hold
+slack must agree within 1 ps. ``make
 check-handoff-bad`` shows it failing on the committed SDC, which sources the
 helper, and on a port name that matches nothing.
 
@@ -153,8 +154,9 @@ The SoC's share of each top port is given below, at SS and in func, and hold
 is closed with a share of 0 at every corner. Each share counts from the mean
 clock arrival at the level's own registers, which the SDC of each corner gives
 as the arrival at the register nearest that mean. The table after the slice's
-budget gives that register's arrival in handoff-2, and each handed-over SDC
-names its register in a comment.
+budget gives that register's arrival in handoff-2 for func and, for shift,
+with the present shift SDC on the same layouts (shift-clock-1). Each
+handed-over SDC names its register in a comment.
 
 =============================== ======================== =====================
 Ports                           Outside share, func      Shift
@@ -165,6 +167,7 @@ s_fb_* and s_fb_tready          320 ps                   2.0 ns
 m_llr_* and m_llr_tready        320 ps                   2.0 ns
 scan_in, scan_out               100 ps                   2.0 ns
 rst_n                           at most 709 ps, no hold  2.0 ns
+scan_en                         held at 0, no budget     2.0 ns
 =============================== ======================== =====================
 
 Every port of the slice has 354.5 ps outside in func and 2.5 ns in shift,
@@ -177,15 +180,15 @@ Level and mode   Corner Early (ps)   Late (ps)
 dmap_top func    SS     398.4        460.2
 dmap_top func    TT     304.1        351.3
 dmap_top func    FF     251.9        289.1
-dmap_top shift   SS     417.5        483.6
-dmap_top shift   TT     318.0        366.4
-dmap_top shift   FF     261.8        300.7
+dmap_top shift   SS     418.9        483.3
+dmap_top shift   TT     318.0        366.6
+dmap_top shift   FF     261.9        300.0
 dmap_slice func  SS     202.1        240.8
 dmap_slice func  TT     152.8        178.9
 dmap_slice func  FF     124.4        145.3
-dmap_slice shift SS     206.7        246.9
-dmap_slice shift TT     157.5        184.8
-dmap_slice shift FF     128.5        151.2
+dmap_slice shift SS     202.1        240.8
+dmap_slice shift TT     152.8        178.9
+dmap_slice shift FF     124.4        145.3
 ================ ====== ============ ===========
 
 In the check of handoff-2 (12 of 12 sessions passed) the worst setup and hold
@@ -218,11 +221,20 @@ Chains        Flops               Path
 4i+4 to 4i+7  1,816 to 1,817 each Chains 0 to 3 of u_slice_i
 ============= =================== ==============================================
 
-In shift the case on scan_en leaves the timer no clock edge through the clock
-gates, so the registers behind them are unclocked in the shift SDC, with the
-helper or without it: 13,840 endpoints of the slice and 4,636 of the top
-(handoff-2). The shift paths behind the gates were timed across both levels
-with the case lifted after the SDC, in the flat timing of signoff-2.
+The shift SDC holds test_mode at 1 and leaves scan_en free, so that every
+register gets a rising edge of scan_clk through the clock gates and every scan
+flop is timed on both its SI and D inputs, a superset of the shift paths.
+scan_en takes the shift budget like every other input. The earlier shift SDC
+held scan_en at 1 by case analysis, with which the timer drops the gates'
+only rising arc from CLK to GCLK, and left 13,840 endpoints of the slice and
+4,636 of the top unclocked (handoff-2).
+
+signoff-3's layouts were built with that earlier SDC. With the present one,
+three flops of the top on the first branch of scan_en's buffer tree
+(u_ptrs.u_square.product[27] to product[29]) miss hold from scan_en by up
+to 26.1 ps, and by 33.4 ps with revision B's 10 ps uncertainty
+(shift-clock-1). The flow's hold repair sees these paths, so they are
+expected to close when the layouts are built again.
 
 Power feed
 ----------

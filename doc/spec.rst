@@ -842,7 +842,8 @@ m_llr outputs                   320 ps         368 ps from the m_llr register
 Slice ports, either level       354.5 ps       333.5 ps, register to pin or pin
                                                to register
 scan ports in func              100 ps         the top's own chain ends
-every port in shift             2.0 ns         of the 5.0 ns scan_clk period
+every top port in shift         2.0 ns         of the 5.0 ns scan_clk period
+every slice port in shift       2.5 ns         half the scan_clk period
 =============================== ============== ================================
 
 The slice's budget is half the period on each side of every port, because every

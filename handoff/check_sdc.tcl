@@ -39,9 +39,8 @@ rename tcl_source source
 rule "reads alone" 1 "[file tail $sdc] read with no file sourced"
 rule "every object matched" [expr {[llength $warnings] == 0}] \
   "[llength $warnings] warnings[expr {[llength $warnings] ? ", first: [lindex $warnings 0]" : ""}]"
-# In shift the case on scan_en passes no clock edge through the clock gates,
-# so the registers behind them stay unclocked with either SDC. An endpoint
-# that the original constrains must stay constrained.
+# An endpoint that the original constrains must stay constrained, and every
+# register clock pin must get a rising edge, without which it has no check.
 set figures [timing_figures]
 need_file $env(HANDOFF_RECORD).unconstrained "unconstrained endpoints of the original"
 set file [open $env(HANDOFF_RECORD).unconstrained]
@@ -54,6 +53,9 @@ set lost [lmap name $loose {expr {[dict exists $original_loose $name] ? [continu
 rule "every endpoint constrained" [expr {[llength $lost] == 0}] \
   [expr {[llength $lost] ? "[llength $lost] endpoints that the original constrains, first [lindex $lost 0]" \
            : "[llength $loose] unconstrained, as with the helper"}]
+set unclocked [unclocked_clock_pins]
+rule "registers clocked" [expr {[llength $unclocked] == 0}] \
+  "[llength $unclocked] of [llength [all_registers -edge_triggered -clock_pins]] clock pins without a rising edge[expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]"
 foreach {name key} {"setup slack" setup_ps "hold slack" hold_ps} {
   set plain [dict get $figures $key]
   set original [dict get $reference $key]

@@ -80,6 +80,18 @@ proc unconstrained_endpoints {} {
   return $loose
 }
 
+# register clock pins that the timer gives no rising edge
+proc unclocked_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) >= 1e30} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
 proc write_figures {path figures} {
   set file [open $path w]
   dict for {key value} $figures {

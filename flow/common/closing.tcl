@@ -37,16 +37,20 @@ proc read_scenes {} {
   set_scene func_SS
 }
 
-# The modes hold CASE_PORTS constant, and the timer then passes no slew along
-# their buffer trees, but sign-off holds those nets to the slew limit with the
-# slews that they really carry. Repairs see them with the case lifted and
-# their paths false, so that only their slews change, and the constraints are
-# read again after.
+# Where a mode holds a port of CASE_PORTS constant (scan_en in func), the timer
+# passes no slew along its buffer tree, but sign-off holds those nets to the
+# slew limit with the slews that they really carry. Repairs see them with the
+# case lifted and their paths false, so that only their slews change, and the
+# constraints are read again after. A mode that leaves the port free (shift)
+# is skipped, because reading the constraints again keeps the false path.
 proc lift_case {} {
   foreach mode {func shift} {
     set_mode $mode
-    unset_case_analysis [get_ports $::env(CASE_PORTS)]
-    set_false_path -from [get_ports $::env(CASE_PORTS)]
+    foreach port [get_ports $::env(CASE_PORTS)] {
+      if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ni {0 1}} continue
+      unset_case_analysis $port
+      set_false_path -from $port
+    }
   }
   set_scene func_SS
 }
