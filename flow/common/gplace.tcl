@@ -19,6 +19,14 @@ foreach port $env(CASE_PORTS) {
   insert_buffer -buffer_cell $env(PORT_BUFFER) -net $port -buffer_name ${port}_port -net_name ${port}_buffered
 }
 buffer_ports -inputs -outputs
+
+# Each port's net keeps its port buffer as its only load. The setup repairs
+# would otherwise move a load in front of the buffer (rst_n of the slice met an
+# AND gate so), and sign-off wants a buffer at every port.
+set block [ord::get_db_block]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  [[$block findBTerm [get_full_name $port]] getNet] setDoNotTouch 1
+}
 repair_design -case_ports
 
 # setup repair against ideal clocks, ahead of the tree
