@@ -111,10 +111,14 @@ signoff-3     2026-12-26 6697140 dmap_slice ECO,         -2.1     -2.7      6.8 
                                             sign-off
 signoff-3     2026-12-26 6697140 dmap_top   ECO,         9.3      0.0       6.7      not read 0       25,842 103,532
                                             sign-off
+shift-clock-1 2026-12-26 029221b dmap_slice shift timing 1,021.8  0.0       11.9     not run  not run 64,970 18,371
+shift-clock-1 2026-12-26 029221b dmap_top   shift timing 788.5    0.0       -25.2    not run  not run 25,841 103,532
 slice-fp-1    2026-12-26 029221b dmap_slice GDS          10.0     0.0       11.7     0        0       65,533 18,371
 top-fp-1      2026-12-26 029221b dmap_top   GDS          10.3     0.0       12.4     0        0       24,941 103,532
 slice-fp-2    2026-12-26 029221b dmap_slice GDS          10.0     0.0       11.7     0        0       65,595 18,371
 top-fp-2      2026-12-26 029221b dmap_top   GDS          10.0     0.0       12.0     0        0       24,963 103,532
+slice-fp-3    2026-12-26 07f21f8 dmap_slice GDS          10.0     0.0       7.6      0        0       63,837 18,371
+top-fp-3      2026-12-26 07f21f8 dmap_top   GDS          10.0     0.0       11.7     0        0       25,332 103,532
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -232,9 +236,16 @@ period -1.0 ps. handoff-3 built revision B's hand-off views from signoff-3's
 layouts and read every handed-over SDC in a plain timer, 12 of 12 sessions.
 Both are described in Make signoff.
 
+shift-clock-1 timed signoff-3's layouts in shift in plain timer sessions,
+with the shift SDC before and after it stopped holding scan_en by case
+analysis, on the working tree after 029221b. Its rows give the base layouts'
+shift setup at SS and hold at FF with the new SDC, and its record, Shift
+clocking, gives revision B's figures and the own checks run on it.
+
 slice-fp-1 and slice-fp-2 ran the slice with the variance SRAMs back to back,
 in a scratch checkout of 029221b with that change before it was committed, at a
 routed slew target of 100 and 85 ps, and top-fp-1 and top-fp-2 routed the top
 on their views. Both slices and top-fp-2 also ran revision B's ECO, which met
-in one round without a change on slice-fp-2 and top-fp-2. Their record is Slice floorplan
-and slew target.
+in one round without a change on slice-fp-2 and top-fp-2. slice-fp-3 and
+top-fp-3 built both levels and the ECO again on the shift constraints of
+07f21f8, at 8 threads. Their record is Slice floorplan and slew target.
