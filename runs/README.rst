@@ -117,6 +117,8 @@ slice-fp-1    2026-12-26 029221b dmap_slice GDS          10.0     0.0       11.7
 top-fp-1      2026-12-26 029221b dmap_top   GDS          10.3     0.0       12.4     0        0       24,941 103,532
 slice-fp-2    2026-12-26 029221b dmap_slice GDS          10.0     0.0       11.7     0        0       65,595 18,371
 top-fp-2      2026-12-26 029221b dmap_top   GDS          10.0     0.0       12.0     0        0       24,963 103,532
+slice-fp-3    2026-12-26 07f21f8 dmap_slice GDS          10.0     0.0       7.6      0        0       63,837 18,371
+top-fp-3      2026-12-26 07f21f8 dmap_top   GDS          10.0     0.0       11.7     0        0       25,332 103,532
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -244,5 +246,6 @@ slice-fp-1 and slice-fp-2 ran the slice with the variance SRAMs back to back,
 in a scratch checkout of 029221b with that change before it was committed, at a
 routed slew target of 100 and 85 ps, and top-fp-1 and top-fp-2 routed the top
 on their views. Both slices and top-fp-2 also ran revision B's ECO, which met
-in one round without a change on slice-fp-2 and top-fp-2. Their record is Slice floorplan
-and slew target.
+in one round without a change on slice-fp-2 and top-fp-2. slice-fp-3 and
+top-fp-3 built both levels and the ECO again on the shift constraints of
+07f21f8, at 8 threads. Their record is Slice floorplan and slew target.

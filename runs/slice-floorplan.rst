@@ -125,6 +125,31 @@ follows.
    back, bank 0 at a third and bank 1 at two thirds of the width, with the
    standard cells filling the former channels.
 
-Not run here: the sign-off command on these layouts, and the flat timing
+slice-fp-3 and top-fp-3 built both levels and revision B's ECO at each in a
+scratch checkout of 07f21f8, which adds the shift constraints that clock every
+register (Shift clocking), at 8 threads, the count that make signoff uses. The
+slice came out at setup 10.0 ps and hold 7.6 ps at FF in the flow, since the
+routed repair took back its first round of hold buffers, and revision B's ECO
+then put in 6 buffers and resized 3 cells (setup 9.9 ps, hold 5.5 ps under the
+10 ps uncertainty, no pin over 90 ps). The top's ECO met without a change. The
+sign-off command's slack and electrical groups on slice-fp-3's revision B
+(``--only slack,electrical``) read setup +10.9 ps at SS and hold +4.8 ps at FF,
+with no pin over 90 ps:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 14 items passed, 507 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+           fail pending/slew/*: nothing fails under the pending row dmap_slice_revb:electrical:slew/*: remove the row
+   FAIL  slack        36 of 37 items passed, 508 s
+           fail pending/setup/*: nothing fails under the pending row dmap_slice_revb:slack:setup/*: remove the row
+
+The pending rows of revision B were taken out after this. The setup repair at
+global placement had moved an AND gate in front of rst_n's port buffer in every
+build on the new netlist (slice-fp-1 to slice-fp-3 alike), so the flow now keeps
+each port's net to its port buffer alone (dont-touch on that net), and rst_n
+meets one buffer in the next build.
+
+Not run here: the whole sign-off command on these layouts, and the flat timing
 check. The figures are the flow's extraction, which read 1.8 ps more setup
 than sign-off's on signoff-2's slice.
