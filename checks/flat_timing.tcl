@@ -4,6 +4,7 @@ set corner $env(CHECK_CORNER)
 set mode $env(CHECK_MODE)
 set check "check-flat-timing $corner $mode"
 set sdc $env(SDC_[string toupper $mode])
+set block_sdc $env(FLAT_BLOCK_SDC_[string toupper $mode])
 
 # the block's own libraries and LEFs stand in for its abstract view
 set read {}
@@ -71,9 +72,42 @@ set means [lmap clock [all_clocks] {format "%s %.1f ps" [get_name $clock] [mean_
 unset_case_analysis $entries
 read_parasitics
 
+# The block's SDC derates its SRAMs by library cell, and the top's SDC cannot
+# name a cell that only the block holds, so the slices' variance SRAMs would
+# keep the 5% of every cell. Each such derate of the block's SDC is set on the
+# block's own instances of those cells, and the top's cells keep the top's.
+need_file $check $block_sdc SDC
+set file [open $block_sdc]
+set lines [split [read $file] \n]
+close $file
+set command ""
+set derated {}
+foreach line $lines {
+  append command $line \n
+  if {![info complete $command]} continue
+  if {[regexp {^\s*set_timing_derate\s+(.*)\[get_lib_cells\s+(.*)\]\s*$} [string trim $command] -> options patterns]} {
+    set instances {}
+    foreach cell [get_lib_cells {*}$patterns] {
+      set name [get_name $cell]
+      foreach inst [get_cells -hierarchical -quiet -filter "ref_name == $name" *] {
+        if {[lindex [split [get_full_name $inst] /] 0] in $blocks} {
+          lappend instances $inst
+          dict set derated $name 1
+        }
+      }
+    }
+    if {[llength $instances] == 0} {
+      cannot_run $check "no instance of the $env(FLAT_BLOCK) netlists for '[string trim $command]' of [file tail $block_sdc]"
+    }
+    set_timing_derate {*}$options $instances
+  }
+  set command ""
+}
+
 puts "flat timing of $env(TOP) with [llength $blocks] $env(FLAT_BLOCK) netlists, corner $corner, mode $mode"
 puts "clocks $env(FLAT_CLOCKS), parasitics $env(FLAT_PARASITICS)"
 puts "port budgets from the mean clock arrival at the top's registers: [join $means {, }]"
+puts "derates of [file tail $block_sdc] set on the $env(FLAT_BLOCK) instances of [expr {[dict size $derated] ? [join [dict keys $derated] {, }] : {no cell}}]"
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]

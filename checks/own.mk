@@ -27,6 +27,11 @@ OWN_SLICE_DEF   ?= $(call newest_def,$(OWN_SLICE_BUILD))
 OWN_SLICE_SPEF  ?= $(wildcard $(basename $(OWN_SLICE_DEF)).spef)
 OWN_TOP_BUILD   ?= build/dmap_top
 
+# the slice's own constraints, whose derates on its SRAMs flat timing sets on the slices
+OWN_SLICE_SDC_DIR   ?= $(if $(OWN_SDC_DIR),$(OWN_SLICE_BUILD),constraints)
+OWN_SLICE_SDC_FUNC  ?= $(OWN_SLICE_SDC_DIR)/dmap_slice_func.sdc
+OWN_SLICE_SDC_SHIFT ?= $(OWN_SLICE_SDC_DIR)/dmap_slice_shift.sdc
+
 OWN_CORNERS = SS TT FF
 OWN_MODES   = func shift
 FLAT_CORNERS = SS FF
@@ -126,6 +131,19 @@ own-netlist:
 own_slice_netlist = $(MAKE) --no-print-directory own-netlist LEVEL=dmap_slice BUILD_DIR=$(OWN_SLICE_BUILD) \
                       OWN_DEF=$(OWN_SLICE_DEF) OWN_DIR=$(OWN_DIR)/dmap_slice
 
+# Wires of a routed level, extracted from its DEF by the kit's rules in the open
+# timer, as sign-off extracts them. On signoff-3's layouts the router's own SPEF
+# gave the slice's SRAM paths up to 3.5 ps more setup slack than that extraction.
+own-extract:
+	@mkdir -p $(OWN_DIR)/netlist
+	@CHECK_DEF=$(OWN_DEF) EXTRACT_SPEF=$(OWN_DIR)/netlist/extracted.spef \
+	  $(own_openroad) checks/flat_extract.tcl > $(OWN_DIR)/extract.log 2>&1 \
+	  || { grep -v -E '^\[(INFO|WARNING) ' $(OWN_DIR)/extract.log | tail -5; \
+	       printf 'FAIL  %-30s %s\n' "cannot run" "no extraction of $(LEVEL) from $(OWN_DEF)"; exit 1; }
+
+own_slice_extract = $(MAKE) --no-print-directory own-extract LEVEL=dmap_slice BUILD_DIR=$(OWN_SLICE_BUILD) \
+                      OWN_DEF=$(OWN_SLICE_DEF) OWN_DIR=$(OWN_DIR)/dmap_slice
+
 # a check whose netlist cannot be written closes with its count all the same
 own_closing = || { echo "$(1): 0 passed, 1 failed"; exit 1; }
 
@@ -184,7 +202,7 @@ check-reset-outputs-bad:
 
 # setup and hold across both levels, the slices as netlists
 ifeq ($(LEVEL),dmap_top)
-flat_spef       = $(or $(1),$(2)/netlist/estimated.spef)
+flat_spef       = $(if $(1),$(2)/netlist/extracted.spef,$(2)/netlist/estimated.spef)
 flat_estimated  = $(if $(OWN_SPEF),,top )$(if $(OWN_SLICE_SPEF),,slice)
 
 # the slice's clock port, held at 0 while the SDC is read
@@ -192,8 +210,10 @@ FLAT_BLOCK_CLOCK = clk
 
 check-flat-timing:
 	@$(MAKE) --no-print-directory own-netlist OWN_ESTIMATE=$(if $(OWN_SPEF),,1) $(call own_closing,check-flat-timing)
+	@$(if $(OWN_SPEF),$(MAKE) --no-print-directory own-extract $(call own_closing,check-flat-timing))
 	@$(own_slice_netlist) OWN_SPEF=$(OWN_SLICE_SPEF) OWN_ESTIMATE=$(if $(OWN_SLICE_SPEF),,1) \
 	  $(call own_closing,check-flat-timing)
+	@$(if $(OWN_SLICE_SPEF),$(own_slice_extract) $(call own_closing,check-flat-timing))
 	@top=$$(awk '{ print $$2 }' $(OWN_DIR)/netlist/clock_tree.txt); \
 	  slice=$$(awk '{ print $$2 }' $(OWN_DIR)/dmap_slice/netlist/clock_tree.txt); \
 	  clocks=$$([ "$$top" -gt 0 ] && [ "$$slice" -gt 0 ] && echo propagated || echo ideal); \
@@ -202,12 +222,13 @@ check-flat-timing:
 	  [ -n "$$estimated" ] && echo "estimated wires ($$estimated): no SPEF beside the layout"; \
 	  echo "layouts $(OWN_DEF) and $(OWN_SLICE_DEF)"; \
 	  $(MAKE) --no-print-directory own-flat-sessions FLAT_CLOCKS=$$clocks \
-	    FLAT_PARASITICS="$(if $(flat_estimated),estimated from the placement ($(strip $(flat_estimated))),from the SPEF files)"
+	    FLAT_PARASITICS="$(if $(flat_estimated),estimated from the placement ($(strip $(flat_estimated))),extracted from both layouts as in sign-off)"
 
 own-flat-sessions:
 	$(call own_sessions,check-flat-timing,$(FLAT_CORNERS),$(OWN_MODES), \
 	  env FLAT_TOP_NETLIST=$(OWN_NETLIST) FLAT_TOP_SPEF=$(call flat_spef,$(OWN_SPEF),$(OWN_DIR)) \
 	    FLAT_BLOCK=dmap_slice FLAT_BLOCK_NETLIST=$(OWN_DIR)/dmap_slice/netlist/netlist.v \
+	    FLAT_BLOCK_SDC_FUNC=$(OWN_SLICE_SDC_FUNC) FLAT_BLOCK_SDC_SHIFT=$(OWN_SLICE_SDC_SHIFT) \
 	    FLAT_BLOCK_SPEF=$(call flat_spef,$(OWN_SLICE_SPEF),$(OWN_DIR)/dmap_slice) \
 	    FLAT_SKIP_LIBS="$(LEVEL_BLOCK_LIBS_SS) $(LEVEL_BLOCK_LIBS_TT) $(LEVEL_BLOCK_LIBS_FF)" \
 	    FLAT_BLOCK_LIBS="$(foreach macro,$(call slice_setting,LEVEL_MACROS),$(LIB_DIR)/$(macro).lib)" \
@@ -235,4 +256,4 @@ endif
 
 OWN_CHECKS = check-vt check-hold-buffers check-clock-slew check-scan-shift check-reset-outputs check-flat-timing
 
-.PHONY: $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) own-netlist own-flat-sessions
+.PHONY: $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) own-netlist own-extract own-flat-sessions
