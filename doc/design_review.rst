@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each fault below was shown by a failing case.
 The fix is in the specification, and the last column names the test or run that
-covers it. A second review of the plan added rows SR-1 to SR-5.
+covers it. A second review of the plan added rows SR-1 to SR-5. Rows RB-1 to
+RB-8 are faults that revision B's sign-off in release 1.0 showed in the
+layout, the constraints and the checks.
 
 Status words: *covered* means the named test or run exists and passes at the
 commit given in the README; *open* means it exists and fails or has not been
@@ -105,8 +107,8 @@ run; *planned* means it does not exist yet.
      - Only seven of the eight slice SRAMs fit as first drawn, rotated macros
        lost their supply crossings, and the stated outline gave 48.5%, not 56%.
      - serious
-     - Every SRAM upright; two 256x64 on each side, the 256x32 as facing pairs
-       on the outer edge; utilization defined over the core less SRAMs and
+     - Every SRAM upright; two 256x64 on each side, the 256x32 on the outer
+       edge (back to back since RB-1); utilization defined over the core less SRAMs and
        halos; outline derived from the drawing.
      - Floorplan check in CI (orientation, utilization, channels, keep-out, pin
        sides, chains; make check-floorplan) and the committed layout picture.
@@ -192,3 +194,96 @@ run; *planned* means it does not exist yet.
        ``+case=review1,review5,kept_from_next_header`` and ``replay_gap`` in
        runs ``+case=illegal,replay_gap`` and
        ``+case=workload,illegal,replay_gap``. Status: covered.
+   * - RB-1
+     - Each variance bank's VAR and ACC SRAMs faced each other across an
+       8.64 um pin channel, so about 150 nets left each channel northward and
+       turned in the band above it. Their wires ran two to four times their
+       pins' distance, every buffer of revision B's ECO there got a detour,
+       and revision B's slice stayed 2.1 ps short of setup with one pin over
+       90 ps after four ECO attempts (signoff-3).
+     - serious
+     - The two SRAMs of a bank stand back to back with both pin columns facing
+       open core, and both ACC columns face the feedback logic between the
+       pairs (spec, Floorplan).
+     - Slice floorplan and slew target, in the runs folder (slice-fp-1 to
+       slice-fp-3: the ACC nets' wire 1.02 times their pins' distance, against
+       2.99), and the floorplan check's pair rules. Status: covered.
+   * - RB-2
+     - Both banks' ACC SRAMs took one write word, so a path led from bank 0's
+       read data to bank 1's write data. It never carries a written value, yet
+       it was revision B's worst path in the slice (-2.1 ps, signoff-3) and
+       tied the four variance SRAMs to one place.
+     - serious
+     - Each bank's accumulator takes its own write word, the running sum or its
+       own sum (spec, Slice pipeline and RTL freeze). No timing exception
+       is added.
+     - The bench's twelve runs, the sign-off command's bench, coverage and
+       mutant groups at both levels, and the equivalence of each routed
+       netlist to the RTL, in the landing test. Status: covered.
+   * - RB-3
+     - The specification repaired data nets to about 100 ps for revision B's
+       90 ps, but only the top's routed repair did so. The slice was repaired
+       to the constraints' 120 ps and left 99 pins over 90 ps under revision
+       B's constraints, and mending them in the crowded band moved unchanged
+       wires.
+     - serious
+     - Both levels repair data nets on the routed wires to 85 ps, and the
+       threshold recovery keeps that figure (spec, Budgets).
+     - Slice floorplan and slew target: no pin over 90 ps under revision B's
+       constraints in slice-fp-2, and the sign-off command's electrical group
+       on slice-fp-3's revision B without a slew miss. Status: covered.
+   * - RB-4
+     - Layout changes for revision B were judged on estimates: the first ECO
+       trial estimated +0.4 ps before routing and measured -34.6 ps after
+       extraction, while global route in the slice never overflowed.
+     - minor
+     - A change of the base is judged on the routed and extracted slice under
+       revision B's constraints (worst setup, endpoints within 20 ps, pins over
+       90 ps, the variance SRAMs' wire against pin distance) and by one ECO
+       round.
+     - Slice floorplan and slew target, with the script that measures the
+       band (runs/slice-band.tcl). Status: covered.
+   * - RB-5
+     - The floorplan check required the variance SRAMs to face each other in
+       pairs, so it held the pin channel of RB-1 in place.
+     - minor
+     - The check requires the pairs back to back, with the ACC columns facing
+       each other, and a gap within a pair of at most 0.5 um.
+     - make check-floorplan in the landing test, and a run on signoff-3's
+       placement, which fails both new rules. Status: covered.
+   * - RB-6
+     - Flat timing read +3.6 ps at SS in func on revision B while the slice's
+       own sign-off read -2.1 ps on a path inside the slice, and flat timing
+       did not report that path.
+     - serious
+     - The flat timing check reads wires extracted from each routed layout as
+       sign-off extracts them, in place of the router's SPEF (1.3 ps on the
+       path), and sets the derates that the slice's SDC puts on library cells
+       (10% on its SRAMs, 10.9 ps on the path) on the slices' own instances.
+     - Flat timing across the levels, in the runs folder (Flat timing against
+       the slice's own): on signoff-3's layouts the check now reads -2.1 ps on
+       that path in every slice, as the slice's sign-off does, and on signoff-4's
+       base 11.9 ps at SS in func, the slice's own sign-off figure. Status:
+       covered.
+   * - RB-7
+     - The shift constraints held scan_en at 1 by case analysis, and the timer
+       then passes no rising edge through the kit's clock gates, so 13,840
+       endpoints of the slice and 4,636 of the top went untimed in every shift
+       session but flat timing's.
+     - serious
+     - The shift constraints leave scan_en free under the shift port budget,
+       so every scan flop is timed on SI and D at the scan clock, a superset of
+       the shift paths.
+     - Shift clocking, in the runs folder (shift-clock-1: no register clock
+       pin without a rising edge at either level or revision), and the
+       clock-pin rule of the clock-path slew check and of the hand-off check.
+       Status: covered.
+   * - RB-8
+     - The setup repair at global placement moved an AND gate in front of the
+       slice's rst_n port buffer on the new netlist, which sign-off fails
+       (ports without a buffer).
+     - minor
+     - Each port's net keeps its port buffer as its only load (dont-touch on
+       that net from global placement on).
+     - The sign-off command's electrical group (port_buffers) in signoff-4,
+       passed at both levels of the base. Status: covered.
