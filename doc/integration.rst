@@ -10,14 +10,12 @@ what chip integration needs beyond them: the views, the pins, clocks and
 budgets, reset and scan, the power feed, the keep-out, revision B, and which
 figures are estimates.
 
-Figures name the run that made them. signoff-2, flat timing within it, and
-signoff-3, the run of revision B, are described in the Runs table in
-``runs/``. handoff-2 is a run of ``make handoff REVISION=base`` and
-``make check-handoff REVISION=base`` on the layouts of signoff-2, in the build
-folder that repeats them byte for byte, and handoff-3 the same with
-``REVISION=revb`` on signoff-3's layouts, in its own build folder. Pin positions did not change from the earlier runs that
-some tables below name (slice-route-9, top-route-10, flat-2), since the
-floorplan and pins are the same.
+Figures name the run that made them. signoff-4, the make signoff run of
+release 1.1 with flat timing within it, is described in the Runs table in
+``runs/``. handoff-4 is a run of ``make handoff REVISION=base`` and
+``make check-handoff REVISION=base`` on signoff-4's layouts, in its build
+folder, and handoff-5 the same with ``REVISION=revb``. Release 1.1 moved the slice's variance SRAMs, so slice pin positions
+are those of signoff-4, and the top's pins are unchanged.
 
 Hand-off views
 --------------
@@ -144,8 +142,8 @@ The clock mux at the root of the top's tree selects scan_clk while test_mode
 is 1. Setup uncertainty is 21 ps and hold uncertainty 5 ps on both clocks, with
 5% derates early and late on cells and nets and 10% on the SRAMs. Every pin of
 the trees is held to 90 ps of transition and data pins to 120 ps. The trees are
-built to 85 ps at SS. Clock latency at SS in sign-off is 220.1 ps at the slice
-and 456.9 ps at the top, with 52.2 ps and 23.9 ps of skew (signoff-2).
+built to 85 ps at SS. Clock latency at SS in sign-off is 228.2 ps at the slice
+and 447.0 ps at the top, with 47.7 ps and 20.7 ps of skew (signoff-4).
 
 Port budgets
 ------------
@@ -154,9 +152,8 @@ The SoC's share of each top port is given below, at SS and in func, and hold
 is closed with a share of 0 at every corner. Each share counts from the mean
 clock arrival at the level's own registers, which the SDC of each corner gives
 as the arrival at the register nearest that mean. The table after the slice's
-budget gives that register's arrival in handoff-2 for func and, for shift,
-with the present shift SDC on the same layouts (shift-clock-1). Each
-handed-over SDC names its register in a comment.
+budget gives that register's arrival in handoff-4. Each handed-over SDC names
+its register in a comment.
 
 =============================== ======================== =====================
 Ports                           Outside share, func      Shift
@@ -177,21 +174,21 @@ each pin group.
 ================ ====== ============ ===========
 Level and mode   Corner Early (ps)   Late (ps)
 ================ ====== ============ ===========
-dmap_top func    SS     398.4        460.2
-dmap_top func    TT     304.1        351.3
-dmap_top func    FF     251.9        289.1
-dmap_top shift   SS     418.9        483.3
-dmap_top shift   TT     318.0        366.6
-dmap_top shift   FF     261.9        300.0
-dmap_slice func  SS     202.1        240.8
-dmap_slice func  TT     152.8        178.9
-dmap_slice func  FF     124.4        145.3
-dmap_slice shift SS     202.1        240.8
-dmap_slice shift TT     152.8        178.9
-dmap_slice shift FF     124.4        145.3
+dmap_top func    SS     392.3        456.9
+dmap_top func    TT     298.5        346.1
+dmap_top func    FF     246.6        282.3
+dmap_top shift   SS     412.9        480.0
+dmap_top shift   TT     312.4        361.5
+dmap_top shift   FF     256.7        293.1
+dmap_slice func  SS     210.7        247.4
+dmap_slice func  TT     158.9        184.7
+dmap_slice func  FF     129.2        151.0
+dmap_slice shift SS     210.7        247.4
+dmap_slice shift TT     158.9        184.7
+dmap_slice shift FF     129.2        151.0
 ================ ====== ============ ===========
 
-In the check of handoff-2 (12 of 12 sessions passed) the worst setup and hold
+In the check of handoff-4 (12 of 12 sessions passed) the worst setup and hold
 slack of every handed-over SDC agreed with the committed one's within 0.001 ps,
 at both levels, in both modes and at every corner.
 
@@ -229,12 +226,10 @@ held scan_en at 1 by case analysis, with which the timer drops the gates'
 only rising arc from CLK to GCLK, and left 13,840 endpoints of the slice and
 4,636 of the top unclocked (handoff-2).
 
-signoff-3's layouts were built with that earlier SDC. With the present one,
-three flops of the top on the first branch of scan_en's buffer tree
-(u_ptrs.u_square.product[27] to product[29]) miss hold from scan_en by up
-to 26.1 ps, and by 33.4 ps with revision B's 10 ps uncertainty
-(shift-clock-1). The flow's hold repair sees these paths, so they are
-expected to close when the layouts are built again.
+signoff-4's layouts were built with the present SDC, and the flow's hold
+repair closed the top's paths from scan_en that the earlier SDC had hidden
+(shift-clock-1 read them at -26.1 ps on signoff-3's layouts). The top's
+sign-off in signoff-4 meets hold in shift as in func.
 
 Power feed
 ----------
@@ -254,8 +249,8 @@ with each slice counted at its own run's power.
 =========== ============ ================= ======================== =========
 Level       Power        Budget            Static drop              Run
 =========== ============ ================= ======================== =========
-dmap_slice  72.3 mW      1.0%              0.46%                    signoff-2
-dmap_top    337.1 mW     1.5%              1.16% VDD, 0.86% VSS     signoff-2
+dmap_slice  72.7 mW      1.0%              0.36%                    signoff-4
+dmap_top    338.1 mW     1.5%              1.16%                    signoff-4
 =========== ============ ================= ======================== =========
 
 The top's worst node is the supply pin of the PT-RS SRAM u_ptrs.g_bank[0] on
@@ -291,16 +286,13 @@ base as follows.
   of its cell area, and the netlist is proved equivalent to the unchanged RTL.
 
 Its SDC is the base's with these two values changed, written by the ECO beside
-each level's layout. Revision B is not signed off. On signoff-3's layouts the
-top meets every limit of its own, and flat timing of both levels passes all
-four sessions (setup 3.6 ps at SS in func, hold 6.9 ps at FF with the 10 ps
-uncertainty). The slice alone stays 2.1 ps short of setup at SS, from a
-variance SRAM's read data to the other variance SRAM's write data, and has
-one data pin at 105.4 ps, so the slice's revision B Liberty gives its clock
-pin a minimum period 1.0 ps over 709 ps. Its clock tree meets the 90 ps
-limit (70.4 ps at SS). The views of revision B were built from signoff-3's
-layouts (handoff-3) and every handed-over SDC reads in a plain timer; they are
-handed over with these misses open.
+each level's layout. On signoff-4's layouts the base already meets revision
+B's limits in the slice, so the slice's ECO changes no cell, and the top's puts
+in one hold buffer. Revision B ended in SIGNOFF PASS at both levels in signoff-4 (setup
++11.9 ps in the slice and +6.1 ps at the top at SS, hold +5.9 ps and +7.1 ps at FF
+with the 10 ps uncertainty), and flat timing of both levels passes all four
+sessions. Its views were built from signoff-4's layouts (handoff-5), and every
+handed-over SDC reads in a plain timer (12 of 12 sessions).
 
 Estimates
 ---------

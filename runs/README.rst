@@ -119,6 +119,15 @@ slice-fp-2    2026-12-26 029221b dmap_slice GDS          10.0     0.0       11.7
 top-fp-2      2026-12-26 029221b dmap_top   GDS          10.0     0.0       12.0     0        0       24,963 103,532
 slice-fp-3    2026-12-26 07f21f8 dmap_slice GDS          10.0     0.0       7.6      0        0       63,837 18,371
 top-fp-3      2026-12-26 07f21f8 dmap_top   GDS          10.0     0.0       11.7     0        0       25,332 103,532
+signoff-4     2026-12-26 ed14ba1 dmap_slice GDS,         10.0     0.0       11.3     0        0       63,737 18,371
+                                            sign-off
+signoff-4     2026-12-26 ed14ba1 dmap_top   GDS,         10.2     0.0       7.2      0        0       25,822 103,532
+                                            sign-off
+signoff-4     2026-12-26 ed14ba1 dmap_slice ECO,         10.0     0.0       6.3      not read 0       63,737 18,371
+                                            sign-off
+signoff-4     2026-12-26 ed14ba1 dmap_top   ECO,         4.1      0.0       7.1      not read 0       25,823 103,532
+                                            sign-off
+flat-4        2026-12-26 35d3688 dmap_top   flat timing  11.9     0.0       9.1      not run  not run 280770 103,532
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -249,3 +258,11 @@ on their views. Both slices and top-fp-2 also ran revision B's ECO, which met
 in one round without a change on slice-fp-2 and top-fp-2. slice-fp-3 and
 top-fp-3 built both levels and the ECO again on the shift constraints of
 07f21f8, at 8 threads. Their record is Slice floorplan and slew target.
+
+signoff-4 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+ed14ba1, release 1.1's run of both revisions. handoff-4 and handoff-5 built
+the hand-off views of the base and of revision B from its layouts in the same
+build folder, and eco-equiv-4 proved revision B's netlists equivalent to the
+RTL with the netlist script of 1248a27. flat-4 ran the
+corrected flat timing check of 35d3688 on copies of signoff-4's base layouts;
+its cell count is that of both levels. Their record is Make signoff.

@@ -238,3 +238,158 @@ revision B's hand-off views from these layouts in the same build folder
 a plain timer (``make check-handoff REVISION=revb``, 12 of 12 sessions, the
 worst setup and hold slack equal to the committed SDC's). runs/signoff.csv
 now holds signoff-2's base figures and signoff-3's revision B figures.
+
+signoff-4
+---------
+
+signoff-4 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+``ed14ba1``, the first on release 1.1's floorplan, RTL and constraints: the
+variance SRAMs back to back, the per-bank write word of the ACC macros, the
+routed repair to 85 ps at both levels, the shift constraints without a case on
+scan_en, and each port's net kept to its port buffer. It started at 16:10, ran both
+revisions in one build folder at 8 threads and took 3 hours 33 minutes. A first start on
+``07f21f8`` was stopped after ten minutes, once slice-fp-3's sign-off groups had
+shown the port buffer fault and the stale pending rows, and the first lines of
+signoff-4's log are that run's last output.
+
+Base
+~~~~
+
+Both levels of the base ended in SIGNOFF PASS, and every own check passed:
+
+========================== ========================== ==========================
+Step                       dmap_slice                 dmap_top
+========================== ========================== ==========================
+Flow to GDS                passed, 0 router markers   passed, 0 router markers
+Floorplan and scan check   16 of 16                   passed
+Routed check               passed                     passed
+SLVT share                 10.7%                      2.9%
+Hold-buffer area           3.06%                      5.73%
+Clock-path slew            no pin over 90 ps, every   no pin over 90 ps, every
+                           corner and mode            corner and mode
+Clock pins clocked         0 of 7,275 without a rise  0 of 4,389 without a rise
+Scan shift                 4 of 4 chains              20 of 20 chains
+Reset outputs              not run at this level      6 of 6 outputs known
+Flat timing                not run at this level      4 of 4 sessions passed
+Sign-off                   SIGNOFF PASS, 27 checks    SIGNOFF PASS, 28 checks
+========================== ========================== ==========================
+
+============================ =============== ===============
+Sign-off figure              dmap_slice      dmap_top
+============================ =============== ===============
+Setup slack, func SS         11.9 ps         12.3 ps
+Hold slack, worst (FF)       10.9 ps         9.1 ps
+Clock latency, skew (SS)     228.2, 47.7 ps  447.0, 20.7 ps
+Static IR drop               0.36%           1.16%
+Power                        72.7 mW         338.1 mW
+Cells in the level           63,737          25,822
+drc                          pass, default   pass, default
+                             draw (41 of     draw (216 of
+                             204 windows)    1,080 windows)
+============================ =============== ===============
+
+.. code-block:: text
+
+   SIGNOFF PASS dmap_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The flat timing sessions of the base, with the check of ``ed14ba1`` (the
+router's SPEF, no SRAM derate carried into the slices), and with the check of
+``35d3688``, which extracts both layouts as sign-off does and carries the
+slice's SRAM derate, run again on copies of the same layouts (flat-4):
+
+============ ====================== ======================
+Session      signoff-4, setup/hold  flat-4, setup/hold
+============ ====================== ======================
+SS func      10.1 / 22.5 ps         11.9 / 22.6 ps
+SS shift     1,430.6 / 22.5 ps      1,450.8 / 22.6 ps
+FF func      125.3 / 10.0 ps        128.7 / 10.0 ps
+FF shift     2,158.4 / 9.1 ps       2,167.3 / 9.1 ps
+============ ====================== ======================
+
+With the fixed check, flat timing's setup at SS equals the slice's own
+sign-off (11.9 ps). handoff-4 built the base's hand-off views from these
+layouts in the same build folder while revision B ran (``make handoff
+REVISION=base``) and read each handed-over SDC in a plain timer (``make
+check-handoff REVISION=base``, 12 of 12 sessions).
+
+Revision B
+~~~~~~~~~~
+
+Revision B's ECO met every limit in its first round at both levels. The
+slice's base already met the 10 ps hold uncertainty and the 90 ps transition,
+so the ECO changed no cell there; the top's put in one hold buffer and resized
+none. Every own check on revision B passed except the equivalence of the ECO's
+netlists, which stopped before it could run:
+
+.. code-block:: text
+
+   [ERROR ODB-0372] Attempt to disconnect iterm scan_out[0] of dont_touch net scan_out[0]
+   Error: write_netlist.tcl, 28 ODB-0372
+
+The netlist script cuts the scan-out ports from a copy of the netlist for the
+equivalence check, and the flow now holds every port's net as dont-touch from
+placement on. The script lifts that first since ``1248a27``, and with it both
+netlists of this run's revision B were proved equivalent to the RTL
+(eco-equiv-4, ``make eco-equiv`` on copies of the layouts):
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
+
+========================== ========================== ==========================
+Step                       dmap_slice, revision B     dmap_top, revision B
+========================== ========================== ==========================
+ECO                        1 round, met, no change    1 round, met, 1 new buffer
+ECO check                  11 of 11                   11 of 11
+Equivalence to RTL         stopped (ODB-0372);        stopped (ODB-0372);
+                           equivalent in eco-equiv-4  equivalent in eco-equiv-4
+SLVT share                 10.7%                      2.9%
+Hold-buffer area           3.06%                      5.73%
+Clock-path slew            no pin over 90 ps          no pin over 90 ps
+Scan shift                 4 of 4 chains              20 of 20 chains
+Reset outputs              not run at this level      6 of 6 outputs known
+Flat timing                not run at this level      4 of 4 sessions passed
+Sign-off                   SIGNOFF PASS, 28 checks    SIGNOFF PASS, 29 checks
+========================== ========================== ==========================
+
+============================ =============== ===============
+Sign-off figure              dmap_slice      dmap_top
+============================ =============== ===============
+Setup slack, func SS         11.9 ps         6.1 ps
+Hold slack, worst (FF)       5.9 ps          7.1 ps
+Static IR drop               0.36%           1.16%
+Power                        72.7 mW         338.1 mW
+Cells in the level           63,737          25,823
+============================ =============== ===============
+
+.. code-block:: text
+
+   SIGNOFF PASS dmap_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top_revb: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The flat timing sessions of revision B in this run used the check of
+``ed14ba1`` (the router's SPEF, no SRAM derate in the slices): setup 7.2 ps at
+SS in func, hold 6.3 ps at FF with the 10 ps uncertainty, and every session
+passed. The corrected check of ``35d3688`` was run on the base's layouts
+(flat-4) and not on revision B's. ``make signoff`` ended with the two
+equivalence checks failed, and its verdict lines as follows:
+
+.. code-block:: text
+
+   make signoff: verdict of each level
+     dmap_slice         SIGNOFF PASS
+     dmap_top           SIGNOFF PASS
+     dmap_slice_revb    SIGNOFF PASS
+     dmap_top_revb      SIGNOFF PASS
+   make signoff: not signed off, failed: slice-revb-own-checks top-revb-own-checks
+
+handoff-4 built the base's hand-off views and handoff-5 revision B's, each
+from this run's layouts in its build folder while the run went on, and read
+every handed-over SDC in a plain timer (12 of 12 sessions each). runs/signoff.csv now
+holds signoff-4's figures of both revisions.
+
+Not run: the two further drc draws (``--seed``) at each level of each
+revision, the corrected flat timing check on revision B, and TT in flat
+timing.
