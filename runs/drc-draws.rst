@@ -114,6 +114,26 @@ Check time          2,451 s    4,141 s
 
 The counts were taken from each run's list of markers by rule name.
 
+Release 1.1
+-----------
+
+On signoff-4's layouts (release 1.1), the slice of both revisions was drawn
+twice more with ``signoff run ... --only drc --seed N`` (-j 6), from the
+clean checkout of that run. Every draw passed, with markers only in the rules
+that stock blocks break too. The top's further draws were not run for
+release 1.1.
+
+=================== ========== ========== ==========
+Slice, release 1.1  default    seed 2     seed 3
+=================== ========== ========== ==========
+Base, stock rules   14,978 in  14,624 in  14,156 in
+                    9 rules    9 rules    9 rules
+Revision B, stock   14,978 in  14,624 in  14,156 in
+rules               9 rules    9 rules    9 rules
+Judged rules        0          0          0
+Check time, base    1,094 s    474 s      475 s
+=================== ========== ========== ==========
+
 What was not run
 ----------------
 
