@@ -262,8 +262,9 @@ run; *planned* means it does not exist yet.
        (10% on its SRAMs, 10.9 ps on the path) on the slices' own instances.
      - Flat timing across the levels, in the runs folder (Flat timing against
        the slice's own): on signoff-3's layouts the check now reads -2.1 ps on
-       that path in every slice, as the slice's sign-off does, and on signoff-4's
-       base 11.9 ps at SS in func, the slice's own sign-off figure. Status:
+       that path in every slice, as the slice's sign-off does, on signoff-4's
+       base 11.9 ps at SS in func, the slice's own sign-off figure, and on
+       signoff-5's revision B 6.1 ps, the top's own sign-off figure. Status:
        covered.
    * - RB-7
      - The shift constraints held scan_en at 1 by case analysis, and the timer
@@ -285,5 +286,6 @@ run; *planned* means it does not exist yet.
      - minor
      - Each port's net keeps its port buffer as its only load (dont-touch on
        that net from global placement on).
-     - The sign-off command's electrical group (port_buffers) in signoff-4,
-       passed at both levels of the base. Status: covered.
+     - The sign-off command's electrical group (port_buffers) in signoff-4
+       and signoff-5, passed at both levels of both revisions. Status:
+       covered.

@@ -14,8 +14,14 @@ Figures name the run that made them. signoff-4, the make signoff run of
 release 1.1 with flat timing within it, is described in the Runs table in
 ``runs/``. handoff-4 is a run of ``make handoff REVISION=base`` and
 ``make check-handoff REVISION=base`` on signoff-4's layouts, in its build
-folder, and handoff-5 the same with ``REVISION=revb``. Release 1.1 moved the slice's variance SRAMs, so slice pin positions
-are those of signoff-4, and the top's pins are unchanged.
+folder, and handoff-5 the same with ``REVISION=revb``. signoff-5, the make
+signoff run of both revisions from a clean checkout of the commit that
+release 1.1 hands over, rebuilt the same layouts (DEFs and netlists equal byte
+for byte, GDS files equal but for their date stamps), and its views (handoff-6
+and handoff-7) are handoff-4's and handoff-5's but for the same stamps, so
+the figures of signoff-4 hold for it. Release 1.1 moved the slice's variance
+SRAMs, so slice pin positions are those of signoff-4, and the top's pins are
+unchanged.
 
 Hand-off views
 --------------
@@ -48,6 +54,13 @@ The kit has one set of RC rules, and sign-off extracts every corner with it, so
 the SPEF of each corner is the same extraction of the routed database with the
 kit's rules file, as the flow extracts it. It is written once and
 copied under each corner's name. Corners differ in the Liberty views alone.
+
+Each corner's Liberty view of the slice is written in a session that loads
+that corner alone, since with several corners loaded the fast view would take
+the slow corner's clock-to-output and hide hold misses at the top. In the
+views of signoff-4's base slice, read from the 116 arcs on the rising clock
+edge (first entry of each cell_rise table), the clock-to-output runs from
+187 to 246 ps at FF, 240 to 309 ps at TT and 334 to 420 ps at SS.
 
 The committed SDC counts every port budget from the clock arrival at the
 register nearest the mean arrival of the level's own registers, which the
@@ -288,11 +301,13 @@ base as follows.
 Its SDC is the base's with these two values changed, written by the ECO beside
 each level's layout. On signoff-4's layouts the base already meets revision
 B's limits in the slice, so the slice's ECO changes no cell, and the top's puts
-in one hold buffer. Revision B ended in SIGNOFF PASS at both levels in signoff-4 (setup
+in one hold buffer. Revision B ended in SIGNOFF PASS at both levels in signoff-4 and signoff-5 (setup
 +11.9 ps in the slice and +6.1 ps at the top at SS, hold +5.9 ps and +7.1 ps at FF
 with the 10 ps uncertainty), and flat timing of both levels passes all four
-sessions. Its views were built from signoff-4's layouts (handoff-5), and every
-handed-over SDC reads in a plain timer (12 of 12 sessions).
+sessions (6.1 ps of setup at SS, 5.9 ps of hold at FF, in signoff-5). Its
+views were built from signoff-4's layouts (handoff-5) and again from
+signoff-5's (handoff-7), and every handed-over SDC reads in a plain timer (12
+of 12 sessions).
 
 Estimates
 ---------

@@ -128,6 +128,14 @@ signoff-4     2026-12-26 ed14ba1 dmap_slice ECO,         10.0     0.0       6.3 
 signoff-4     2026-12-26 ed14ba1 dmap_top   ECO,         4.1      0.0       7.1      not read 0       25,823 103,532
                                             sign-off
 flat-4        2026-12-26 35d3688 dmap_top   flat timing  11.9     0.0       9.1      not run  not run 280770 103,532
+signoff-5     2026-12-26 0d6470a dmap_slice GDS,         10.0     0.0       11.3     0        0       63,737 18,371
+                                            sign-off
+signoff-5     2026-12-26 0d6470a dmap_top   GDS,         10.2     0.0       7.2      0        0       25,822 103,532
+                                            sign-off
+signoff-5     2026-12-26 0d6470a dmap_slice ECO,         10.0     0.0       6.3      not read 0       63,737 18,371
+                                            sign-off
+signoff-5     2026-12-26 0d6470a dmap_top   ECO,         4.1      0.0       7.1      not read 0       25,823 103,532
+                                            sign-off
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -266,3 +274,11 @@ build folder, and eco-equiv-4 proved revision B's netlists equivalent to the
 RTL with the netlist script of 1248a27. flat-4 ran the
 corrected flat timing check of 35d3688 on copies of signoff-4's base layouts;
 its cell count is that of both levels. Their record is Make signoff.
+
+signoff-5 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+0d6470a, the run of both revisions from the commit that release 1.1 hands
+over. Its layouts are signoff-4's: the DEFs and netlists are equal byte for
+byte, and the GDS files once their date stamps are set to zero. handoff-6 and
+handoff-7 built the hand-off views of the base and of revision B from its
+layouts in the same build folder. Their record is Make signoff; the top's
+further drc draws on signoff-4's layouts are in DRC on further window draws.

@@ -117,11 +117,14 @@ The counts were taken from each run's list of markers by rule name.
 Release 1.1
 -----------
 
-On signoff-4's layouts (release 1.1), the slice of both revisions was drawn
+On signoff-4's layouts (release 1.1), both levels of both revisions were drawn
 twice more with ``signoff run ... --only drc --seed N`` (-j 6), from the
-clean checkout of that run. Every draw passed, with markers only in the rules
-that stock blocks break too. The top's further draws were not run for
-release 1.1.
+clean checkout of that run, one draw at a time. Every draw passed, with markers
+only in the rules that stock blocks break too. signoff-5 rebuilt these layouts
+from a clean checkout of a later commit: its DEFs and netlists are equal to
+signoff-4's byte for byte, and its GDS files equal to them once the date stamps
+of the library and structure records are set to zero, so the draws hold for
+signoff-5's layouts too.
 
 =================== ========== ========== ==========
 Slice, release 1.1  default    seed 2     seed 3
@@ -133,6 +136,21 @@ rules               9 rules    9 rules    9 rules
 Judged rules        0          0          0
 Check time, base    1,094 s    474 s      475 s
 =================== ========== ========== ==========
+
+=================== ========== ========== ==========
+Top, release 1.1    default    seed 2     seed 3
+=================== ========== ========== ==========
+Base, stock rules   269,359 in 270,023 in 276,861 in
+                    15 rules   15 rules   15 rules
+Revision B, stock   269,359 in 270,023 in 276,861 in
+rules               15 rules   15 rules   15 rules
+Judged rules        0          0          0
+Check time, base    1,948 s    1,869 s    1,853 s
+=================== ========== ========== ==========
+
+The default draws are those of signoff-4's whole runs; the top draws 216 of
+its 1,080 windows a run, the slice 41 of 204. The top's revision B has the
+base's marker counts in every draw; its ECO added one hold buffer.
 
 What was not run
 ----------------

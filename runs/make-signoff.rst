@@ -393,3 +393,90 @@ holds signoff-4's figures of both revisions.
 Not run: the two further drc draws (``--seed``) at each level of each
 revision, the corrected flat timing check on revision B, and TT in flat
 timing.
+
+signoff-5
+---------
+
+signoff-5 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+``0d6470a``, the commit that release 1.1 hands over, in a build folder of its
+own. It started at 20:31, ran both revisions at 8 threads and took 3 hours 43
+minutes. It is the first run in which every own check and every level's
+sign-off passed together, and it ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmap_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dmap_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top_revb: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   make signoff: verdict of each level
+     dmap_slice         SIGNOFF PASS
+     dmap_top           SIGNOFF PASS
+     dmap_slice_revb    SIGNOFF PASS
+     dmap_top_revb      SIGNOFF PASS
+   make signoff: signed off, every level of base revb in SIGNOFF PASS and every own check passed
+
+The lock check is not applicable in a separate checkout, which has no lock to
+compare; the project's own folder compares it.
+
+Its layouts are signoff-4's. The final DEFs and netlists of all four levels
+are equal to signoff-4's byte for byte, and the GDS files are equal once the
+date stamps of their library and structure records are set to zero. The
+sign-off figures are therefore those of signoff-4, and runs/signoff.csv as
+this run wrote it equals the committed file.
+
+========================== ============== ============== ============== ==============
+Step                       dmap_slice     dmap_top       dmap_slice,    dmap_top,
+                                                         revision B     revision B
+========================== ============== ============== ============== ==============
+Flow to GDS or ECO         0 router       0 router       1 round, no    1 round, 1 new
+                           markers        markers        change         buffer
+Floorplan and scan check   16 of 16       22 of 22       not run (the   not run (the
+                                                         base's)        base's)
+Routed check               passed         passed         not run        not run
+ECO check                  not run        not run        11 of 11       11 of 11
+Equivalence to RTL         in sign-off    in sign-off    equivalent     equivalent
+                                                         (eco-equiv)    (eco-equiv)
+SLVT share                 10.7%          2.9%           10.7%          2.9%
+Hold-buffer area           3.06%          5.73%          3.06%          5.73%
+Clock-path slew            6 of 6         6 of 6         6 of 6         6 of 6
+                           sessions       sessions       sessions       sessions
+Scan shift                 4 of 4 chains  20 of 20       4 of 4 chains  20 of 20
+                                          chains                        chains
+Reset outputs              not run at     6 of 6         not run at     6 of 6
+                           this level                    this level
+Flat timing                not run at     4 of 4         not run at     4 of 4
+                           this level     sessions       this level     sessions
+Sign-off                   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS
+Setup slack, func SS       11.9 ps        12.3 ps        11.9 ps        6.1 ps
+Hold slack, worst (FF)     10.9 ps        9.1 ps         5.9 ps         7.1 ps
+========================== ============== ============== ============== ==============
+
+Revision B's flat timing ran with the corrected check of ``35d3688`` for the
+first time. Its setup at SS equals the top's revision B sign-off, and its hold
+at FF the slice's:
+
+============ ====================== ======================
+Session      base, setup/hold       revision B, setup/hold
+============ ====================== ======================
+SS func      11.9 / 22.6 ps         6.1 / 17.6 ps
+SS shift     1,450.8 / 22.6 ps      1,450.8 / 17.6 ps
+FF func      128.7 / 10.0 ps        128.7 / 5.9 ps
+FF shift     2,167.3 / 9.1 ps       2,167.3 / 5.9 ps
+============ ====================== ======================
+
+Revision B's worst flat setup path runs from the top's m_llr_tready port to a
+reorder SRAM's ce_in, and its worst flat hold path lies inside
+u_slice_0's metric unit, the same paths as the worst of the top's revision B
+sign-off at SS and of the slice's at FF.
+
+handoff-6 (``make handoff REVISION=base`` and ``make check-handoff
+REVISION=base``) and handoff-7 (the same with ``REVISION=revb``) built the
+hand-off views from this run's layouts in its build folder while the run went
+on: 12 of 12 SDC sessions passed in each. Every file of both sets is equal to
+handoff-4's and handoff-5's byte for byte, except the GDS files, which are
+equal once their date stamps are set to zero, and the checksum lists, which
+hold the GDS files' checksums.
+
+Not run: TT in flat timing, and the scan capture cycle, which flat timing does
+not time.
