@@ -152,6 +152,51 @@ The default draws are those of signoff-4's whole runs; the top draws 216 of
 its 1,080 windows a run, the slice 41 of 204. The top's revision B has the
 base's marker counts in every draw; its ECO added one hold buffer.
 
+The variance pairs' gap
+-----------------------
+
+Each variance bank's two SRAMs stand back to back 0.28 um apart, where their
+M4 supply pins meet end to end. ``runs/drc-gap-coverage.py`` reads, for each
+drawn window of a run, its rectangle from the clip that the drc check wrote
+(the extent of its M5 shapes in x and of its M4 shapes in y), and prints how
+much of each gap's 42 um lies in a drawn window, mirrored copies at the top
+mapped back to the slice's coordinates. It was run on signoff-5's default draws
+and signoff-4's draws at seeds 2 and 3, of both levels, and on two more draws of
+signoff-5's slice (seeds 4 and 5, which passed in 673 s and 602 s):
+
+.. code-block:: text
+
+   $PYTHON_EXE runs/drc-gap-coverage.py --slice-def build/dmap_slice/final.def \
+       --gds build/dmap_slice/final.gds --top-def build/dmap_top/final.def \
+       slice=DEFAULT slice=SEED2 ... slice=SEED5 top=DEFAULT top=SEED2 top=SEED3
+   x 53.72-54.00: gap 0.280 um, M4 supply pins end 0.048 and 0.048 um from the SRAMs' edges, 0.376 um tip to tip across it
+   x 107.72-108.00: gap 0.280 um, M4 supply pins end 0.048 and 0.048 um from the SRAMs' edges, 0.376 um tip to tip across it
+   x 53.72-54.00 in final.gds: M3 0, V3 0, M4 0, V4 0, M5 1
+   x 107.72-108.00 in final.gds: M3 0, V3 0, M4 0, V4 0, M5 0
+   x 53.72-54.00: 24.3 of 42.0 um of the gap in a drawn window
+   x 107.72-108.00: 42.0 of 42.0 um of the gap in a drawn window
+
+The slice's five draws reached the gaps only in the top row of windows (y 37.2
+to 42 um of bank 1's gap); every other window over a gap lies wholly on the
+two SRAMs, and none of those was drawn. The top's draws cover the rest of
+bank 1's gap and 24.3 um of bank 0's in one copy or another, but the top's
+drc takes only its own SRAMs as their LEF pins (its note names
+fakeram7_128x64 and fakeram_256x64), so at the top a window over the gap
+holds the slice's wires and not the SRAMs' pins. The sign-off drc has
+therefore not seen the two SRAMs' supply pins side by side below the top row.
+
+What the layout shows there instead: both SRAMs of a pair are the same master,
+one mirrored about its vertical axis, so each M4 supply pin meets a pin of the
+same net on the same track. The SRAM's LEF ends every M4 supply pin 0.048 um
+inside its edge, so the tips stand 0.376 um apart, against the deck's 40 nm
+tip-to-tip and horizontal spacing rules for M4 (M4.S.2 to M4.S.4). In the
+slice's GDS no routed shape on M3 or M4 and no V3 or V4 via touches either
+gap; the one M5 shape at bank 0's gap is the slice's M5 supply strap above it.
+This is read from the LEF, the DEF and the GDS, and is no run of the deck.
+The script exits 1 on a run folder without window clips and on a DEF without
+the two gaps (both tried, with an empty folder and with the top's DEF given
+as the slice's).
+
 What was not run
 ----------------
 

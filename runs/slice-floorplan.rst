@@ -106,8 +106,10 @@ break too:
            note: the deck ran on 41 of the die's 204 windows; --seed draws others
            note: 15006 markers lie in 11 rules that stock blocks break too, and are not judged
 
-The top's drc around the new slice is part of the make signoff run that
-follows.
+That draw held no window over either pair's gap, and the later draws reached
+only part of it; what the drc draws and the layout show there is in DRC on
+further window draws (The variance pairs' gap). The top's drc around the new
+slice is part of the make signoff run that follows.
 
 .. figure:: slice-floorplan-base.png
    :width: 600
