@@ -200,5 +200,7 @@ as the slice's).
 What was not run
 ----------------
 
-The three draws cover at most three fifths of either die, since draws may
-overlap, so windows remain that no run has checked.
+The top's three draws cover at most three fifths of its die, and the slice's
+five draws overlap, so windows remain at both levels that no run has checked,
+among them the slice's windows that lie wholly on the variance SRAMs (The
+variance pairs' gap).
