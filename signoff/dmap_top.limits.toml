@@ -81,3 +81,7 @@ min = 5.6
 [[goal]]
 figure = "die_area_um2"
 max = 103540
+
+[[goal]]
+figure = "power_mw"
+max = 304.3
