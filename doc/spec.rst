@@ -649,6 +649,21 @@ Scan uses the kit's mux-D flip-flops, which have only an inverted output, so
 chains invert. Each slice has four chains and the top four of its own, 20 at the
 top's ports.
 
+Every SRAM takes its clock through a clock gate of its own, inside its wrapper,
+which the macro's chip enable (ce) opens. A macro writes nothing and holds
+rd_out while ce is low, so the gate changes no result, and the macro's clock
+pin toggles only in the cycles of an access. The gate's scan enable is tied
+low because no macro is in a scan chain. In shift a macro is therefore clocked
+only when the shifting flops assert its ce, and a reorder macro also when the
+m_llr_tready port opens room for a read.
+
+The gate's enable is timed at the gate's CLK pin, which the tree balances one
+gate delay (about 30 ps at SS) ahead of the macro's clock pin, and the gate's
+setup is 59 to 77 ps at SS against the macro's 50 ps on ce_in. An enable
+therefore needs 40 to 60 ps more than the macro's own ce_in did. The paths that
+take most of it are the ACC enable on a group change in the slice and the path
+from m_llr_tready to the reorder macros at the top.
+
 Implementation limits
 ---------------------
 
@@ -897,6 +912,11 @@ word (the running sum or its own bank's sum) in       signoff-3, -2.1 ps at SS f
 place of one word shared by both banks                of g_bank[0].u_acc to wd_in[15] of
                                                       g_bank[1].u_acc, a path that never
                                                       carries a written value
+Every SRAM's clock passes a clock gate of its own,     The power breakdown of signoff-5 (Power
+opened by the macro's chip enable                     recovery, in the runs folder): the clock
+                                                      pins of the 38 SRAMs took 142.8 of the
+                                                      block's 338.1 mW, toggling every cycle
+                                                      while ce was high in 5 to 52% of them
 ===================================================== =========================================
 
 ============= ======================
