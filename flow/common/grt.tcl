@@ -35,6 +35,14 @@ global_route -start_incremental
 repair_case_trees
 repair_timing -setup -setup_margin $env(SETUP_MARGIN) {*}$grt_setup_options
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+
+# A setup repair that costs hold slack is taken back whole (RSZ-9930), which
+# left a slice at -160 ps where the repair had reached +8 ps. With hold
+# repaired, a second round can keep its gains.
+if {[worst_slack -max -scene func_SS] < 0} {
+  repair_timing -setup -setup_margin $env(SETUP_MARGIN) {*}$grt_setup_options
+  repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+}
 if {[info exists hold_mend_cells]} {
   dict set figures hold_mends [mend_hold $env(HOLD_MARGIN) $env(SETUP_MARGIN) $hold_mend_cells]
 }
