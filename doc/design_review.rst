@@ -6,7 +6,8 @@ working concrete cases through it. Each fault below was shown by a failing case.
 The fix is in the specification, and the last column names the test or run that
 covers it. A second review of the plan added rows SR-1 to SR-5. Rows RB-1 to
 RB-8 are faults that revision B's sign-off in release 1.0 showed in the
-layout, the constraints and the checks.
+layout, the constraints and the checks. Rows PR-1 to PR-4 are faults that a
+review of the SRAM clock gates of release 1.2 showed.
 
 Status words: *covered* means the named test or run exists and passes at the
 commit given in the README; *open* means it exists and fails or has not been
@@ -289,3 +290,44 @@ run; *planned* means it does not exist yet.
      - The sign-off command's electrical group (port_buffers) in signoff-4
        and signoff-5, passed at both levels of both revisions. Status:
        covered.
+   * - PR-1
+     - The SRAM clock gates change the RTL after the freeze and every layout,
+       while the specification's freeze list, the README and the integration
+       reference still described release 1.1's layouts.
+     - serious
+     - The change is listed in the RTL freeze with the power breakdown that
+       asked for it, and both revisions are signed off again from one make
+       signoff, with the README, the integration reference and the hand-off
+       views rebuilt from that run.
+     - Release 1.2's make signoff and hand-off, in the runs folder (Make
+       signoff, Power recovery). Status: open until that run passes.
+   * - PR-2
+     - The specification gave the gate's enable one gate delay less than the
+       macro's ce_in, but the gate's setup at SS is 59 to 77 ps against the
+       macro's 50 ps, so the enable needs 40 to 60 ps more. On signoff-5's
+       top the path from m_llr_tready to reorder lane 3's ce_in had 18.0 ps
+       and would start 40 ps short behind a gate.
+     - minor
+     - The specification gives both figures and names the enables that take
+       most of it (the ACC enable on a group change, m_llr_tready to the
+       reorder macros). Repair at both levels closes them.
+     - The sign-off command's slack group at both levels of both revisions in
+       release 1.2's make signoff. Status: open until that run passes.
+   * - PR-3
+     - The specification said a macro is clocked in shift only when the scan
+       data assert its ce, but a reorder macro's ce also follows the
+       m_llr_tready port through the room for a read.
+     - minor
+     - The specification names the port.
+     - The shift sessions of the sign-off command and of flat timing time the
+       gates' enables at scan_clk (data pins timed, in the flat timing
+       check). Status: covered by the checks of release 1.2's make signoff.
+   * - PR-4
+     - The slice's clock tree script said its variance clock buffer drives the
+       four gates, while the tree builder puts a buffer of its own between
+       them. The skew across the four macros is 8.3 ps at SS, against 7.7 ps
+       in signoff-5.
+     - minor
+     - The comment names the added buffer.
+     - Reading of the routed slice (clkbuf_0_variance_clock16764 between the
+       buffer and the four CLK pins). Status: covered.
