@@ -153,6 +153,34 @@ foreach pin $registers {
   }
 }
 
+# Every data pin of a register, clock gate or SRAM has a check, unless case
+# analysis or a tie cell holds it at a constant. In shift the SDC leaves
+# scan_en free, so this is what the capture cycle at scan_clk is timed by.
+set data_pins {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  lappend data_pins $pin
+}
+foreach cell [get_cells -hierarchical *] {
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master]} {
+    lappend data_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == ENA || lib_pin_name == SE"]
+  } elseif {[string match fakeram* $master]} {
+    lappend data_pins {*}[get_pins -of_objects $cell -filter "direction == input && lib_pin_name != clk"]
+  }
+}
+set constant 0
+set untimed {}
+foreach pin $data_pins {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr constant
+  } elseif {![finite [get_property $pin slack_max]]} {
+    lappend untimed [get_full_name $pin]
+  }
+}
+puts "data pins: [llength $data_pins] of registers, clock gates and SRAMs, $constant held constant, [llength $untimed] untimed"
+
+rule "data pins timed" [expr {[llength $data_pins] > 0 && [llength $untimed] == 0}] \
+  "[llength $untimed] of [expr {[llength $data_pins] - $constant}] pins that can switch have no check[expr {[llength $untimed] ? ", first [lindex $untimed 0]" : ""}]"
 rule "registers clocked" [expr {[llength $unclocked] == 0}] \
   "[llength $unclocked] of [llength $registers] clock pins without a rising edge[expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]"
 rule "wires annotated" [expr {$unannotated < 0.01 * $cells}] "$unannotated unannotated drivers among $cells cells"

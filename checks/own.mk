@@ -239,12 +239,17 @@ own-flat-sessions:
 	    SDC_FUNC=$(OWN_SDC_FUNC) SDC_SHIFT=$(OWN_SDC_SHIFT) \
 	  $(own_openroad) checks/flat_timing.tcl)
 
-# the scan clock at 300 ps, which no shift path meets
+# the scan clock at 300 ps, which no shift path meets, and a shift mode that times
+# no register input
 check-flat-timing-bad:
 	@mkdir -p $(OWN_DIR)/bad
 	@sed 's/-period 5000 /-period 300 /' $(OWN_SDC_SHIFT) > $(OWN_DIR)/bad/fast_shift.sdc
 	$(call own_expect_failure,check-flat-timing,a scan clock of 300 ps,^FAIL  setup slack, \
 	  $(MAKE) --no-print-directory check-flat-timing OWN_SDC_SHIFT=$(OWN_DIR)/bad/fast_shift.sdc \
+	    FLAT_CORNERS=SS OWN_MODES=shift)
+	@{ cat $(OWN_SDC_SHIFT); echo 'set_false_path -to [all_registers -data_pins]'; } > $(OWN_DIR)/bad/untimed_shift.sdc
+	$(call own_expect_failure,check-flat-timing,a shift mode whose register inputs are false paths,^FAIL  data pins timed, \
+	  $(MAKE) --no-print-directory check-flat-timing OWN_SDC_SHIFT=$(OWN_DIR)/bad/untimed_shift.sdc \
 	    FLAT_CORNERS=SS OWN_MODES=shift)
 else
 check-flat-timing check-flat-timing-bad:
