@@ -234,7 +234,9 @@ Chains        Flops               Path
 The shift SDC holds test_mode at 1 and leaves scan_en free, so that every
 register gets a rising edge of scan_clk through the clock gates and every scan
 flop is timed on both its SI and D inputs, a superset of the shift paths.
-scan_en takes the shift budget like every other input. The earlier shift SDC
+scan_en takes the shift budget like every other input. The SRAMs are in no
+chain, and each takes its clock through a gate that its chip enable opens, in
+shift as in func. The earlier shift SDC
 held scan_en at 1 by case analysis, with which the timer drops the gates'
 only rising arc from CLK to GCLK, and left 13,840 endpoints of the slice and
 4,636 of the top unclocked (handoff-2).
@@ -321,7 +323,8 @@ These figures rest on those models and are estimates:
   enables, 12.2 ps at FF in func and 11.4 ps in shift in the flow's report of
   signoff-2 (6.6 and 5.4 ps in flat-2, on the earlier layouts);
 - the arcs of m_llr_tready in the top's Liberty views, the one port of the top
-  whose path ends at an SRAM and not at a register;
+  whose paths end at the reorder SRAMs' ce_in and at the enables of their
+  clock gates, and not at a register;
 - the power of both levels and the static IR drop, in which each
   fakeram_256x64 counts 2.5 mW and each fakeram7_256x32 or fakeram7_128x64
   1.5 mW;

@@ -136,6 +136,10 @@ signoff-5     2026-12-26 0d6470a dmap_slice ECO,         10.0     0.0       6.3 
                                             sign-off
 signoff-5     2026-12-26 0d6470a dmap_top   ECO,         4.1      0.0       7.1      not read 0       25,823 103,532
                                             sign-off
+slice-pw-1    2026-12-27 ca0d8b5 dmap_slice GDS          -16.5    -534.6    9.0      0        0       67,467 18,371
+slice-pw-2    2026-12-27 88a5409 dmap_slice GDS,         8.4      0.0       12.0     0        0       67,440 18,371
+                                            abstract
+top-pw-1      2026-12-27 88a5409 dmap_top   GDS          9.3      0.0       12.3     0        0       25,413 103,532
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -282,3 +286,9 @@ byte, and the GDS files once their date stamps are set to zero. handoff-6 and
 handoff-7 built the hand-off views of the base and of revision B from its
 layouts in the same build folder. Their record is Make signoff; the top's
 further drc draws on signoff-4's layouts are in DRC on further window draws.
+
+slice-pw-1 ran ``make route abstract`` at 8 threads on the working tree that
+became ca0d8b5, with a clock gate on every SRAM. slice-pw-2 ran the same build
+from global route on with the second repair round of 88a5409, and top-pw-1
+routed the top on its views, both at 8 threads in the main build folder. Their
+record, with the sign-off command's power item on each, is Power recovery.

@@ -290,3 +290,35 @@ Not checked
 - Derates that a level's SDC sets by instance or by net, of which the slice's
   SDC has none beside the global 5%.
 - The hand-off views' SPEF, which the router's extraction writes.
+
+Data pins in shift
+------------------
+
+Since the shift constraints leave scan_en free (Shift clocking), each shift
+session times every scan flop's D input at scan_clk as well as SI and SE, and
+so times the capture cycle of scan test at the scan clock too. The check now
+counts the data pins of every register, clock gate (ENA and SE) and SRAM (all
+inputs but clk), and fails if a pin that can switch has no check. A pin that
+case analysis or a tie cell holds at a constant is counted apart.
+
+On the layouts of slice-pw-2 and top-pw-1, flat timing at SS gave:
+
+===== ============ ============= =========
+Mode  Data pins    Held constant Untimed
+===== ============ ============= =========
+func  105,311      34,324        0
+shift 105,311      728           0
+===== ============ ============= =========
+
+In func the constants are chiefly the SE pins under scan_en at 0. In shift
+they are 588 register inputs that synthesis ties to 0 or 1 in the slices (147
+D pins in each) and 140 pins at the top held by tie cells or by test_mode's
+case. A session of the
+open timer with the slice's shift constraints on signoff-5's slice gave the
+same picture for the slice alone: 7,120 of 7,267 D pins timed, the other 147
+driven by tie cells, and every SI, SE, clock-gate enable and SRAM input timed.
+
+So in shift only constant pins go untimed. What the sessions do not time is
+scan test at any clock but scan_clk (there is no at-speed capture) and the TT
+corner. The check fails on a copy of the shift constraints that makes every
+register input a false path (``check-flat-timing-bad``).

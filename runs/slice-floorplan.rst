@@ -121,10 +121,11 @@ slice is part of the make signoff run that follows.
 
 .. figure:: slice-floorplan-new.png
    :width: 600
-   :alt: slice floorplan of slice-fp-2, variance SRAMs back to back
+   :alt: slice floorplan of release 1.2, variance SRAMs back to back
 
-   slice-fp-2, drawn the same way: each bank's two variance SRAMs back to
-   back, bank 0 at a third and bank 1 at two thirds of the width, with the
+   The placed slice of release 1.2 (signoff-6), drawn the same way, on the
+   floorplan that slice-fp-2 brought in: each bank's two variance SRAMs back
+   to back, bank 0 at a third and bank 1 at two thirds of the width, with the
    standard cells filling the former channels.
 
 slice-fp-3 and top-fp-3 built both levels and revision B's ECO at each in a
