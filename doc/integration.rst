@@ -10,18 +10,14 @@ what chip integration needs beyond them: the views, the pins, clocks and
 budgets, reset and scan, the power feed, the keep-out, revision B, and which
 figures are estimates.
 
-Figures name the run that made them. signoff-4, the make signoff run of
-release 1.1 with flat timing within it, is described in the Runs table in
-``runs/``. handoff-4 is a run of ``make handoff REVISION=base`` and
-``make check-handoff REVISION=base`` on signoff-4's layouts, in its build
-folder, and handoff-5 the same with ``REVISION=revb``. signoff-5, the make
-signoff run of both revisions from a clean checkout of the commit that
-release 1.1 hands over, rebuilt the same layouts (DEFs and netlists equal byte
-for byte, GDS files equal but for their date stamps), and its views (handoff-6
-and handoff-7) are handoff-4's and handoff-5's but for the same stamps, so
-the figures of signoff-4 hold for it. Release 1.1 moved the slice's variance
-SRAMs, so slice pin positions are those of signoff-4, and the top's pins are
-unchanged.
+Figures name the run that made them. signoff-6 is the make signoff run of
+both revisions from a clean checkout of the commit that release 1.2 hands
+over, and is described in the Runs table in ``runs/``. handoff-8 is a run of
+``make handoff REVISION=base`` and ``make check-handoff REVISION=base`` on
+signoff-6's layouts, in its build folder, and handoff-9 the same with
+``REVISION=revb``. Release 1.2 puts a clock gate in front of every SRAM and
+moves no macro and no pin, so slice and top pin positions are those of
+release 1.1. Figures of earlier runs are named as such.
 
 Hand-off views
 --------------
@@ -58,9 +54,9 @@ copied under each corner's name. Corners differ in the Liberty views alone.
 Each corner's Liberty view of the slice is written in a session that loads
 that corner alone, since with several corners loaded the fast view would take
 the slow corner's clock-to-output and hide hold misses at the top. In the
-views of signoff-4's base slice, read from the 116 arcs on the rising clock
-edge (first entry of each cell_rise table), the clock-to-output runs from
-187 to 246 ps at FF, 240 to 309 ps at TT and 334 to 420 ps at SS.
+views of signoff-6's base slice (handoff-8), read from the 116 arcs on the
+rising clock edge (first entry of each cell_rise table), the clock-to-output
+runs from 183 to 244 ps at FF, 232 to 308 ps at TT and 321 to 422 ps at SS.
 
 The committed SDC counts every port budget from the clock arrival at the
 register nearest the mean arrival of the level's own registers, which the
@@ -155,8 +151,8 @@ The clock mux at the root of the top's tree selects scan_clk while test_mode
 is 1. Setup uncertainty is 21 ps and hold uncertainty 5 ps on both clocks, with
 5% derates early and late on cells and nets and 10% on the SRAMs. Every pin of
 the trees is held to 90 ps of transition and data pins to 120 ps. The trees are
-built to 85 ps at SS. Clock latency at SS in sign-off is 228.2 ps at the slice
-and 447.0 ps at the top, with 47.7 ps and 20.7 ps of skew (signoff-4).
+built to 85 ps at SS. Clock latency at SS in sign-off is 226.8 ps at the slice
+and 469.1 ps at the top, with 38.2 ps and 25.5 ps of skew (signoff-6).
 
 Port budgets
 ------------
@@ -165,7 +161,7 @@ The SoC's share of each top port is given below, at SS and in func, and hold
 is closed with a share of 0 at every corner. Each share counts from the mean
 clock arrival at the level's own registers, which the SDC of each corner gives
 as the arrival at the register nearest that mean. The table after the slice's
-budget gives that register's arrival in handoff-4. Each handed-over SDC names
+budget gives that register's arrival in handoff-8. Each handed-over SDC names
 its register in a comment.
 
 =============================== ======================== =====================
@@ -187,21 +183,21 @@ each pin group.
 ================ ====== ============ ===========
 Level and mode   Corner Early (ps)   Late (ps)
 ================ ====== ============ ===========
-dmap_top func    SS     392.3        456.9
-dmap_top func    TT     298.5        346.1
-dmap_top func    FF     246.6        282.3
-dmap_top shift   SS     412.9        480.0
-dmap_top shift   TT     312.4        361.5
-dmap_top shift   FF     256.7        293.1
-dmap_slice func  SS     210.7        247.4
-dmap_slice func  TT     158.9        184.7
-dmap_slice func  FF     129.2        151.0
-dmap_slice shift SS     210.7        247.4
-dmap_slice shift TT     158.9        184.7
-dmap_slice shift FF     129.2        151.0
+dmap_top func    SS     413.6        475.0
+dmap_top func    TT     311.6        357.0
+dmap_top func    FF     253.5        290.1
+dmap_top shift   SS     434.1        498.1
+dmap_top shift   TT     325.5        372.4
+dmap_top shift   FF     263.6        301.0
+dmap_slice func  SS     208.3        246.4
+dmap_slice func  TT     158.3        184.7
+dmap_slice func  FF     129.9        151.2
+dmap_slice shift SS     208.3        246.4
+dmap_slice shift TT     158.3        184.7
+dmap_slice shift FF     129.9        151.2
 ================ ====== ============ ===========
 
-In the check of handoff-4 (12 of 12 sessions passed) the worst setup and hold
+In the check of handoff-8 (12 of 12 sessions passed) the worst setup and hold
 slack of every handed-over SDC agreed with the committed one's within 0.001 ps,
 at both levels, in both modes and at every corner.
 
@@ -241,10 +237,10 @@ held scan_en at 1 by case analysis, with which the timer drops the gates'
 only rising arc from CLK to GCLK, and left 13,840 endpoints of the slice and
 4,636 of the top unclocked (handoff-2).
 
-signoff-4's layouts were built with the present SDC, and the flow's hold
-repair closed the top's paths from scan_en that the earlier SDC had hidden
-(shift-clock-1 read them at -26.1 ps on signoff-3's layouts). The top's
-sign-off in signoff-4 meets hold in shift as in func.
+The layouts from signoff-4 on were built with the present SDC, and the flow's
+hold repair closed the top's paths from scan_en that the earlier SDC had
+hidden (shift-clock-1 read them at -26.1 ps on signoff-3's layouts). The top's
+sign-off in signoff-6 meets hold in shift as in func.
 
 Power feed
 ----------
@@ -264,13 +260,13 @@ with each slice counted at its own run's power.
 =========== ============ ================= ======================== =========
 Level       Power        Budget            Static drop              Run
 =========== ============ ================= ======================== =========
-dmap_slice  72.7 mW      1.0%              0.36%                    signoff-4
-dmap_top    338.1 mW     1.5%              1.16%                    signoff-4
+dmap_slice  48.4 mW      1.0%              0.30%                    signoff-6
+dmap_top    220.5 mW     1.5%              0.57%                    signoff-6
 =========== ============ ================= ======================== =========
 
 The top's worst node is the supply pin of the PT-RS SRAM u_ptrs.g_bank[0] on
-the west edge, 8.13 mV below the supply (Static IR drop of the top, in
-``runs/``).
+the west edge, 3.96 mV below the supply in signoff-6 (8.13 mV in release 1.1,
+Static IR drop of the top, in ``runs/``).
 
 Keep-out
 --------
@@ -301,15 +297,13 @@ base as follows.
   of its cell area, and the netlist is proved equivalent to the unchanged RTL.
 
 Its SDC is the base's with these two values changed, written by the ECO beside
-each level's layout. On signoff-4's layouts the base already meets revision
-B's limits in the slice, so the slice's ECO changes no cell, and the top's puts
-in one hold buffer. Revision B ended in SIGNOFF PASS at both levels in signoff-4 and signoff-5 (setup
-+11.9 ps in the slice and +6.1 ps at the top at SS, hold +5.9 ps and +7.1 ps at FF
-with the 10 ps uncertainty), and flat timing of both levels passes all four
-sessions (6.1 ps of setup at SS, 5.9 ps of hold at FF, in signoff-5). Its
-views were built from signoff-4's layouts (handoff-5) and again from
-signoff-5's (handoff-7), and every handed-over SDC reads in a plain timer (12
-of 12 sessions).
+each level's layout. On signoff-6's layouts the base already meets revision
+B's limits at both levels, so neither ECO changes a cell. In signoff-6
+revision B's slice ended in SIGNOFF PASS (setup +11.3 ps at SS, hold +6.8 ps
+at FF with the 10 ps uncertainty); the run was stopped before revision B's
+top had its flat timing and sign-off, and before its views (handoff-9) were
+written. Revision B's views from release 1.1's layouts (handoff-7) do not
+hold the SRAM clock gates and are not to be used with release 1.2.
 
 Estimates
 ---------
@@ -319,9 +313,8 @@ view only, which every corner takes with a 10% derate, and a fixed power.
 These figures rest on those models and are estimates:
 
 - every setup and hold slack on a path that starts or ends at an SRAM pin, at
-  SS and FF, among them the hold margin from m_llr_tready to the reorder SRAMs'
-  enables, 12.2 ps at FF in func and 11.4 ps in shift in the flow's report of
-  signoff-2 (6.6 and 5.4 ps in flat-2, on the earlier layouts);
+  SS and FF, among them the margins from m_llr_tready to the reorder SRAMs'
+  enables and to their clock gates' enables;
 - the arcs of m_llr_tready in the top's Liberty views, the one port of the top
   whose paths end at the reorder SRAMs' ce_in and at the enables of their
   clock gates, and not at a register;

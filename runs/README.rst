@@ -140,6 +140,14 @@ slice-pw-1    2026-12-27 ca0d8b5 dmap_slice GDS          -16.5    -534.6    9.0 
 slice-pw-2    2026-12-27 88a5409 dmap_slice GDS,         8.4      0.0       12.0     0        0       67,440 18,371
                                             abstract
 top-pw-1      2026-12-27 88a5409 dmap_top   GDS          9.3      0.0       12.3     0        0       25,413 103,532
+signoff-6     2026-12-27 d634c85 dmap_slice GDS,         8.4      0.0       12.0     0        0       67,440 18,371
+                                            sign-off
+signoff-6     2026-12-27 d634c85 dmap_top   GDS,         9.3      0.0       12.3     0        0       25,413 103,532
+                                            sign-off
+signoff-6     2026-12-27 d634c85 dmap_slice ECO,         8.4      0.0       7.0      not read 0       67,440 18,371
+                                            sign-off
+signoff-6     2026-12-27 d634c85 dmap_top   ECO, no      9.3      0.0       7.3      not read 0       25,413 103,532
+                                            sign-off
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -292,3 +300,9 @@ became ca0d8b5, with a clock gate on every SRAM. slice-pw-2 ran the same build
 from global route on with the second repair round of 88a5409, and top-pw-1
 routed the top on its views, both at 8 threads in the main build folder. Their
 record, with the sign-off command's power item on each, is Power recovery.
+
+signoff-6 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+d634c85. It was stopped before its end, after revision B's ECO at the top and
+before that level's sign-off; its record is Make signoff, and its power
+figures are in Power recovery. handoff-8 built the base's hand-off views from
+its layouts in the same build folder.

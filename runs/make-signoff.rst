@@ -480,3 +480,79 @@ hold the GDS files' checksums.
 
 Not run: TT in flat timing, and the scan capture cycle, which flat timing does
 not time.
+
+signoff-6
+---------
+
+signoff-6 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+``d634c85``, the commit that is to make release 1.2, in a build folder of its
+own. It started at 03:33 and ran at 8 threads. It was stopped at 07:50,
+before its end, while revision B's top ran its flat timing (the SS func
+session had passed), so revision B's top has no sign-off and the run printed
+no verdict table. The three levels that ended printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmap_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dmap_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in a separate checkout, which has no lock to
+compare; the project's own folder compares it. The top's goals passed, the
+power goal among them (220.53 mW, at most 304.3).
+
+The base layouts are those of slice-pw-2 and top-pw-1: the final DEFs of
+both levels are equal byte for byte to the ones built in the project's build
+folder, from which the layout pictures were drawn.
+
+========================== ============== ============== ============== ==============
+Step                       dmap_slice     dmap_top       dmap_slice,    dmap_top,
+                                                         revision B     revision B
+========================== ============== ============== ============== ==============
+Flow to GDS or ECO         0 router       0 router       1 round, no    1 round, no
+                           markers        markers        change         change
+Floorplan and scan check   passed         passed         not run (the   not run (the
+                                                         base's)        base's)
+Routed check               passed         passed         not run        not run
+ECO check                  not run        not run        11 of 11       11 of 11
+Equivalence to RTL         in sign-off    in sign-off    equivalent     not run
+                                                         (eco-equiv)    (stopped)
+SLVT share                 7.6%           3.3%           7.6%           3.3%
+Hold-buffer area           3.11%          6.14%          3.11%          6.14%
+Clock-path slew            6 of 6         6 of 6         6 of 6         6 of 6
+                           sessions       sessions       sessions       sessions
+Scan shift                 4 of 4 chains  20 of 20       4 of 4 chains  20 of 20
+                                          chains                        chains
+Reset outputs              not run at     6 of 6         not run at     6 of 6
+                           this level                    this level
+Flat timing                not run at     4 of 4         not run at     1 of 4
+                           this level     sessions       this level     sessions
+                                                                        (stopped)
+Sign-off                   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS   not run
+Power, workload            48.43 mW       220.53 mW      48.43 mW       not run
+Setup slack, func SS       11.3 ps        12.1 ps        11.3 ps        not run
+Hold slack, worst (FF)     11.8 ps        12.1 ps        6.8 ps         not run
+========================== ============== ============== ============== ==============
+
+============ ====================== ======================
+Session      base, setup/hold       revision B, setup/hold
+============ ====================== ======================
+SS func      11.3 / 23.3 ps         11.3 / 18.3 ps
+SS shift     1,651.0 / 23.3 ps      not finished
+FF func      129.1 / 11.8 ps        not run
+FF shift     2,276.4 / 11.8 ps      not run
+============ ====================== ======================
+
+Every flat session that ended counted 105,311 data pins of registers, clock
+gates and SRAMs, with none untimed that can switch (34,324 held constant in
+func, 728 in shift).
+
+handoff-8 (``make handoff REVISION=base`` and ``make check-handoff
+REVISION=base``) built the base's hand-off views from this run's layouts in
+its build folder while the run went on: 12 of 12 SDC sessions passed.
+handoff-9, the same with ``REVISION=revb``, was stopped with the run.
+runs/signoff.csv as this run wrote it holds its figures for the three levels
+that ended, and signoff-5's for revision B's top.
+
+Not run: revision B's top sign-off, its equivalence check and three of its
+flat sessions; TT in flat timing; drc window draws beyond the default seed.

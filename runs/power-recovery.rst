@@ -127,6 +127,45 @@ The symbol buffer's macros now take 0.60 mW each for their clock pins and the
 variance macros 0.38 to 1.98 mW, in proportion to ce. The clock network fell by
 0.3 mW because the tree no longer drives the macros' clock pins directly.
 
+Release 1.2
+-----------
+
+signoff-6, the make signoff from a clean checkout of d634c85 (stopped before
+revision B's top had its sign-off, Make signoff), rebuilt slice-pw-2 and
+top-pw-1 (their DEFs equal byte for byte) and signed both levels of the base
+off, and revision B's slice, which reads the same 48.43 mW. With each slice at its own run's 48.43 mW, the top's power
+item read 220.53 mW, 117.6 mW or 34.8% under signoff-5, and the goal of
+304.3 mW passed:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 646 s
+           note: each dmap_slice counts with the 48.43 mW of its own run
+   goals/power_mw pass 220.53 (at most 304.3)
+
+.. table:: dmap_top, signoff-5 and signoff-6 (mW)
+
+   ===================== ========= =========
+   Unit                  signoff-5 signoff-6
+   ===================== ========= =========
+   slices (4)            290.72    193.73
+   reorder               27.22     12.87
+   PT-RS                 12.70     6.22
+   clock network         3.28      3.41
+   spine                 1.61      1.65
+   other units           2.61      2.65
+   total                 338.14    220.53
+   ===================== ========= =========
+
+The top's own cells and SRAMs fell from 47.41 to 26.80 mW, all of it in the
+reorder and PT-RS macros, whose enables are high in 5 to 20% of the cycles.
+By the sign-off command's groups the top's macros (the slices among them)
+took 209.26 mW, its clock network 3.58, sequential cells 5.55 and
+combinational cells 2.15. The static IR drop at the top fell from 1.16% to
+0.57% and in the slice from 0.36% to 0.30%. The goal was met by the first
+attempt, so no other candidate of the breakdown was tried: the clock networks
+(20.3 mW in signoff-5) and the hold buffers (2.0 mW) stay as they were.
+
 Limits
 ------
 

@@ -2,50 +2,50 @@ name,figure,value
 dmap_slice,bench_cycles,4939
 dmap_slice,bench_elements_per_kcycle,3988
 dmap_slice,bench_first_pass_latency_cycles,24
-dmap_slice,cell_area_um2,8395.34
+dmap_slice,cell_area_um2,8712.19
 dmap_slice,core_area_um2,18152.1
 dmap_slice,die_area_um2,18370.8
 dmap_slice,excepted_endpoints,0
 dmap_slice,exceptions,1
-dmap_slice,hold_slack_ns,0.010925
+dmap_slice,hold_slack_ns,0.01182
 dmap_slice,period_ns,0.709
-dmap_slice,power_mw,72.6802
-dmap_slice,setup_slack_ns,0.011931
-dmap_slice,synth_cells,48395
-dmap_slice,timed_endpoints,37178
-dmap_slice,wire_length_um,319916
+dmap_slice,power_mw,48.4327
+dmap_slice,setup_slack_ns,0.011293
+dmap_slice,synth_cells,49390
+dmap_slice,timed_endpoints,37194
+dmap_slice,wire_length_um,326627
 dmap_slice_revb,bench_cycles,4939
 dmap_slice_revb,bench_elements_per_kcycle,3988
 dmap_slice_revb,bench_first_pass_latency_cycles,24
-dmap_slice_revb,cell_area_um2,8395.34
+dmap_slice_revb,cell_area_um2,8712.19
 dmap_slice_revb,core_area_um2,18152.1
 dmap_slice_revb,die_area_um2,18370.8
 dmap_slice_revb,excepted_endpoints,0
 dmap_slice_revb,exceptions,1
-dmap_slice_revb,hold_slack_ns,0.005925
+dmap_slice_revb,hold_slack_ns,0.00682
 dmap_slice_revb,period_ns,0.709
-dmap_slice_revb,power_mw,72.6802
-dmap_slice_revb,setup_slack_ns,0.011931
-dmap_slice_revb,synth_cells,48395
-dmap_slice_revb,timed_endpoints,37178
-dmap_slice_revb,wire_length_um,319916
+dmap_slice_revb,power_mw,48.4327
+dmap_slice_revb,setup_slack_ns,0.011293
+dmap_slice_revb,synth_cells,49390
+dmap_slice_revb,timed_endpoints,37194
+dmap_slice_revb,wire_length_um,326627
 dmap_top,bench_cycles,4939
 dmap_top,bench_elements_per_kcycle,3988
 dmap_top,bench_first_pass_latency_cycles,24
-dmap_top,cell_area_um2,3509.3
+dmap_top,cell_area_um2,3507.2
 dmap_top,core_area_um2,103319
 dmap_top,die_area_um2,103532
 dmap_top,excepted_endpoints,2
 dmap_top,exceptions,5
-dmap_top,hold_slack_ns,0.009146
+dmap_top,hold_slack_ns,0.012107
 dmap_top,max_delays_ns,0.709
 dmap_top,period_ns,0.709
-dmap_top,power_mw,338.135
-dmap_top,setup_slack_ns,0.01226
-dmap_top,synth_cells,16417
+dmap_top,power_mw,220.532
+dmap_top,setup_slack_ns,0.012125
+dmap_top,synth_cells,15896
 dmap_top,throughput_gelements_per_s,5.62482
-dmap_top,timed_endpoints,24320
-dmap_top,wire_length_um,243687
+dmap_top,timed_endpoints,24332
+dmap_top,wire_length_um,247604
 dmap_top_revb,bench_cycles,4939
 dmap_top_revb,bench_elements_per_kcycle,3988
 dmap_top_revb,bench_first_pass_latency_cycles,24
