@@ -147,7 +147,9 @@ s_sym header and variance bank   Outside an admitted block the header waits
                                  until its bank holds no older work; inside one
                                  it is taken at once.
 Code-block admission and ring    The block's first beat waits for ring room,
-                                 a tracker entry and its banks.
+                                 a tracker entry and its banks. Ring room is
+                                 one slot more than the block while the
+                                 oldest live block starts on an odd slot.
 Feedback and replay              Feedback of block k+1 is held until block k's
                                  replay has been issued.
 Release and single-pass blocks   Each takes its s_fb packet in block order; its

@@ -446,6 +446,11 @@ arrival, and an odd slot rewrites its even partner unchanged. An element is
 written whether or not its lane is valid, to keep the pair register one slot
 behind.
 
+A block that ends on an even slot leaves the stale odd half in place. That slot
+must not hold an element that is still needed, so the ring is never filled to
+its last slot while the oldest live block starts on an odd slot, whose first
+element shares a word with the slot before it (see Admission).
+
 The stored I field marks a missing element. An element whose lane is not valid
 is stored with I = -2048 (12'h800), and a valid element whose I is -2048 is
 stored with I = -2047. Both values give yq = -255 in the slicer and in the
@@ -513,7 +518,9 @@ Admission
 A code block is admitted whole. The data beat that starts it waits on s_sym
 until all of these hold:
 
-- the symbol-buffer ring has room for all of the block's beats;
+- the symbol-buffer ring has room for all of the block's beats, and for one
+  slot more while the oldest block in the tracker starts on an odd slot (see
+  Slice memories);
 - the code-block tracker has a free entry (four entries);
 - for a block with span 0 or 1, the variance bank of every symbol that it
   touches holds no work of an older symbol;
@@ -917,6 +924,12 @@ opened by the macro's chip enable                     recovery, in the runs fold
                                                       pins of the 38 SRAMs took 142.8 of the
                                                       block's 338.1 mW, toggling every cycle
                                                       while ce was high in 5 to 52% of them
+A block is admitted with room for one slot more than  The bench case ring_exactly_full: with
+its length while the oldest block in the tracker      the ring filled exactly and the oldest
+starts on an odd slot                                 block on slot 1, the newest block's last
+                                                      write to slot 0 replaced slot 1, and the
+                                                      oldest block's second pass of beat 0
+                                                      came out wrong in all four lanes
 ===================================================== =========================================
 
 ============= ======================

@@ -18,7 +18,7 @@ MODEL_FAIL = header_outside header_at_once header_at_once_deadlock header_waits 
              end_switch_only stalling_decoder small_decoder_buffer \
              kept_from_next_header kept_refilled single_pass_feedback \
              replay_gap_3 feedback_spacing_1 forward_over_clear \
-             first_pass_reads_acc gap_from_tlast
+             first_pass_reads_acc gap_from_tlast ring_exactly_full
 
 MODEL_SOURCE_header_outside          = ordering
 MODEL_SET_header_outside             = OUTSIDE_WAITS=false NOISE_WAITS=false
@@ -65,6 +65,9 @@ MODEL_EXPECT_first_pass_reads_acc    = two accesses to one ACC macro
 MODEL_SOURCE_gap_from_tlast          = pipeline
 MODEL_SET_gap_from_tlast             = COUNT_FROM_ACCEPT=true
 MODEL_EXPECT_gap_from_tlast          = replay reads a sum other than
+MODEL_SOURCE_ring_exactly_full       = ordering
+MODEL_SET_ring_exactly_full          = ODD_HEAD_GUARD=false
+MODEL_EXPECT_ring_exactly_full       = even slot's word rewrites a live odd slot
 
 # A run's constants are set by rewriting their lines, and a setting that
 # matches no line stops the run, so a renamed constant cannot pass unnoticed.

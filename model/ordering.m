@@ -25,6 +25,7 @@ const
   KEPT_UNTIL_DATA: true;
   SINGLE_DROPPED: true;
   PTRS_SYMBOLS: true;
+  ODD_HEAD_GUARD: true;
 
 type
   cb_t: 0..BLOCKS-1;
@@ -156,9 +157,20 @@ begin
   return false;
 end;
 
-function admissible(length: length_t; span: span_t): boolean;
+-- the slot after the newest block stays free while the oldest live block
+-- starts on an odd slot, whose word an even last slot would rewrite
+function ring_room(length: length_t): boolean;
 begin
   if ring_used + length > RING then return false; end;
+  if ODD_HEAD_GUARD & fb_cb < started then
+    if cb_slot[fb_cb] % 2 = 1 & ring_used + length = RING then return false; end;
+  end;
+  return true;
+end;
+
+function admissible(length: length_t; span: span_t): boolean;
+begin
+  if !ring_room(length) then return false; end;
   if started - fb_cb >= ENTRIES then return false; end;
   if span < 2 then
     if older_work(symbol) then return false; end;
@@ -435,6 +447,9 @@ begin
   c := started - 1;
   slot := (cb_slot[c] + beat) % RING;
   assert isundefined(slot_owner[slot]) "ring slot reused before it was freed";
+  if slot % 2 = 0 then
+    assert isundefined(slot_owner[slot + 1]) "even slot's word rewrites a live odd slot";
+  end;
   slot_owner[slot] := c;
   assert !isundefined(bank_symbol[symbol % 2]) & bank_symbol[symbol % 2] = symbol
     "first pass reads another symbol's variance";

@@ -17,6 +17,7 @@ module dmap_block_tracker (
 
   output wire        tracker_full,
   output reg  [11:0] ring_free,
+  output wire        ring_odd_head,
   output wire [1:0]  bank_hold,
 
   output wire        head_valid,
@@ -96,6 +97,13 @@ module dmap_block_tracker (
   end
 
   assign tracker_full = &entry_valid;
+
+  // A block that ends on an even slot writes the odd half of that word from the
+  // pair register, so the slot after the newest block stays free while the
+  // oldest live block starts on an odd slot: that slot is the oldest block's
+  // first element. While the head has just been freed its slots are not yet
+  // counted in ring_free, which keeps the rule on the safe side.
+  assign ring_odd_head = entry_valid[head] & entry_start[head][0];
 
   // banks held by two-pass blocks until their replay is issued or they are released
   genvar index;

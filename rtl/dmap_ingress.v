@@ -33,6 +33,7 @@ module dmap_ingress (
 
   input  wire         tracker_full,
   input  wire [11:0]  ring_free,
+  input  wire         ring_odd_head,
   input  wire [1:0]   bank_hold,
   output wire         admit,
   output wire [10:0]  admit_length,
@@ -179,7 +180,11 @@ module dmap_ingress (
   // a block over two or more symbol ends clears both banks, so it waits for both to drain
   wire banks_ready = descriptor_span[1] ? ~(bank_hold[0] | bank_hold[1]) :
                      descriptor_span[0] ? ~bank_hold[~current_parity] : 1'b1;
-  wire admit_ready = ({1'b0, descriptor_length} <= ring_free) & ~tracker_full & banks_ready;
+  // the ring takes the block whole, and while the oldest live block starts on an
+  // odd slot it keeps the slot after the block free (see dmap_block_tracker)
+  wire ring_room   = ({1'b0, descriptor_length} <= ring_free) &
+                     ~(ring_odd_head & ({1'b0, descriptor_length} == ring_free));
+  wire admit_ready = ring_room & ~tracker_full & banks_ready;
 
   assign beat_valid = is_data & ~variance_pending & ~beat_drop & (in_block | admit_ready);
 

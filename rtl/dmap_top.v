@@ -78,6 +78,7 @@ module dmap_top (
 
   wire         tracker_full;
   wire [11:0]  ring_free;
+  wire         ring_odd_head;
   wire [1:0]   bank_hold;
   wire         admit;
   wire [10:0]  admit_length;
@@ -121,6 +122,7 @@ module dmap_top (
     .data_beat_take   (data_beat_take),
     .tracker_full     (tracker_full),
     .ring_free        (ring_free),
+    .ring_odd_head    (ring_odd_head),
     .bank_hold        (bank_hold),
     .admit            (admit),
     .admit_length     (admit_length),
@@ -210,6 +212,7 @@ module dmap_top (
     .free_head      (free_head),
     .tracker_full   (tracker_full),
     .ring_free      (ring_free),
+    .ring_odd_head  (ring_odd_head),
     .bank_hold      (bank_hold),
     .head_valid     (head_valid),
     .head_issued    (head_issued),

@@ -736,6 +736,16 @@ def case_interleaved_groups():
     return case
 
 
+def case_ring_exactly_full():
+    # one block short of an exactly full ring, with the oldest live block on an odd slot
+    case = Case("ring_exactly_full", 125)
+    case.symbol(modulation=1, groups=8, beats=2048, scale=20)
+    case.blocks([1, 2047], ["release", "fb"], ahead=1)
+    case.symbol(modulation=0, groups=8, beats=1, scale=24)
+    case.blocks([1])
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -761,6 +771,7 @@ CASES = {
     "ring_room": case_ring_room,
     "window_edges": case_window_edges,
     "interleaved_groups": case_interleaved_groups,
+    "ring_exactly_full": case_ring_exactly_full,
 }
 
 
