@@ -1,16 +1,18 @@
 # floorplan and scan targets of a placed level
 CHECK_DEF ?= $(BUILD_DIR)/dplace.def
 
+CHECK_NETLIST ?= $(BUILD_DIR)/synth.v
+
 check-floorplan: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit checks/floorplan.tcl
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) openroad -no_init -no_splash -exit checks/floorplan.tcl
 
 # The check must fail on a layout that breaks a rule: here one SRAM turned on
-# its side.
+# its side, and at the slice a netlist whose flops are all of the largest size.
 check-floorplan-bad: $(CHECK_DEF)
 	@mkdir -p $(BUILD_DIR)/check_bad
 	awk '!done && / fakeram[_0-9a-z]+ \+ (PLACED|FIXED) / { sub(/\) F?N ;/, ") E ;"); done = 1 } { print }' \
 	  $(CHECK_DEF) > $(BUILD_DIR)/check_bad/rotated.def
-	@if CHECK_DEF=$(BUILD_DIR)/check_bad/rotated.def openroad -no_init -no_splash -exit checks/floorplan.tcl \
+	@if CHECK_DEF=$(BUILD_DIR)/check_bad/rotated.def CHECK_NETLIST=$(CHECK_NETLIST) openroad -no_init -no_splash -exit checks/floorplan.tcl \
 	    > $(BUILD_DIR)/check_bad/rotated.log 2>&1; then \
 	  echo "the floorplan check passed a rotated SRAM"; exit 1; \
 	elif grep -q '^FAIL .*orientation' $(BUILD_DIR)/check_bad/rotated.log; then \
@@ -18,6 +20,17 @@ check-floorplan-bad: $(CHECK_DEF)
 	else \
 	  tail -5 $(BUILD_DIR)/check_bad/rotated.log; echo "the floorplan check stopped for another reason"; exit 1; \
 	fi
+ifeq ($(LEVEL),dmap_slice)
+	sed -E 's/^( *)DFFHQNx[12]_ASAP7_75t_/\1DFFHQNx3_ASAP7_75t_/' $(CHECK_NETLIST) > $(BUILD_DIR)/check_bad/grown.v
+	@if CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(BUILD_DIR)/check_bad/grown.v openroad -no_init -no_splash -exit checks/floorplan.tcl \
+	    > $(BUILD_DIR)/check_bad/grown.log 2>&1; then \
+	  echo "the floorplan check passed a grown netlist"; exit 1; \
+	elif grep -q '^FAIL .*starting utilization' $(BUILD_DIR)/check_bad/grown.log; then \
+	  grep '^FAIL' $(BUILD_DIR)/check_bad/grown.log; echo "the floorplan check fails on a grown netlist, as it must"; \
+	else \
+	  tail -5 $(BUILD_DIR)/check_bad/grown.log; echo "the floorplan check stopped for another reason"; exit 1; \
+	fi
+endif
 
 .PHONY: check-floorplan check-floorplan-bad
 

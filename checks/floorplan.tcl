@@ -260,6 +260,113 @@ proc check_chains {ports expected_count} {
   rule "every flop on a chain" [expr {$total == $flops && $plain == 0}] "$total chained, $flops scan flops, $plain plain flops"
 }
 
+# Standard-cell area of a synthesized netlist, each plain flop counted as the
+# scan flop that replaces it. Every instance must be a known cell.
+proc netlist_cell_area {path} {
+  set db [ord::get_db]
+  set file [open $path]
+  set area 0.0
+  set count 0
+  set flops 0
+  set module_seen 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*module\s} $line]} {
+      if {$module_seen} {
+        error "$path holds more than one module"
+      }
+      set module_seen 1
+      continue
+    }
+    if {![regexp {\(\s*$} $line]} {
+      continue
+    }
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$.\[\]]*)\s*\(\s*$} $line -> cell name]} {
+      error "$path: unparsed line: $line"
+    }
+    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $cell -> size vt]} {
+      set cell SDFHx${size}_ASAP7_75t_$vt
+      incr flops
+    }
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} {
+      error "$path: instance $name of $cell, which no LEF holds"
+    }
+    incr count
+    if {[$master isBlock]} {
+      continue
+    }
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  close $file
+  if {$count == 0} {
+    error "$path: no cell instance"
+  }
+  return [list $area $count $flops]
+}
+
+# area of the core that SRAMs and their halos take, each box grown by the halo
+# and clipped to the core, overlaps counted once
+proc blocked_area {insts halo core} {
+  lassign $core cx0 cy0 cx1 cy1
+  set boxes {}
+  set xs [list $cx0 $cx1]
+  set ys [list $cy0 $cy1]
+  foreach inst $insts {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set box [list [expr {max($cx0, $x0 - $halo)}] [expr {max($cy0, $y0 - $halo)}] \
+                  [expr {min($cx1, $x1 + $halo)}] [expr {min($cy1, $y1 + $halo)}]]
+    lappend boxes $box
+    lappend xs [lindex $box 0] [lindex $box 2]
+    lappend ys [lindex $box 1] [lindex $box 3]
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      set x [expr {($xa + $xb) / 2.0}]
+      set y [expr {($ya + $yb) / 2.0}]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Starting utilization: the synthesized cells over the core less the SRAMs and
+# their halos. The outline's width is the least multiple of the 2.16 um grid
+# that holds the cells at 56%, so the figure lies at most one grid step of
+# width below 56%.
+proc utilization_rule {netlist srams halo} {
+  set target 0.56
+  set grid 2.16
+  if {![file readable $netlist]} {
+    rule "starting utilization" 0 "no netlist $netlist"
+    return
+  }
+  lassign [netlist_cell_area $netlist] cell_area count flops
+  set core [[ord::get_db_block] getCoreArea]
+  set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set free [expr {$core_area - [blocked_area $srams $halo $core_box]}]
+  set step [expr {$grid * [um [$core dy]]}]
+  set needed [expr {$cell_area / $target}]
+  set low [expr {100.0 * $cell_area / ($needed + $step)}]
+  set figure [expr {100.0 * $cell_area / $free}]
+  rule "starting utilization" [expr {$free >= $needed && $free < $needed + $step}] \
+    [format "%.2f%%: %.1f um2 of %d cells (%d flops as scan flops) over %.1f um2, allowed %.2f to 56.00%%" \
+       $figure $cell_area $count $flops $free $low]
+}
+
 # the level's own rules
 if {$level eq "dmap_slice"} {
   set width $env(SLICE_WIDTH)
@@ -269,6 +376,7 @@ if {$level eq "dmap_slice"} {
 
   set buffer [insts_of fakeram_256x64]
   set variance [insts_of fakeram7_256x32]
+  utilization_rule $env(CHECK_NETLIST) [concat $buffer $variance] $env(MACRO_HALO)
   rule "SRAM count" [expr {[llength $buffer] == 4 && [llength $variance] == 4}] \
     "[llength $buffer] fakeram_256x64, [llength $variance] fakeram7_256x32"
 

@@ -793,9 +793,8 @@ The slice is 162.0 um wide and 113.4 um high: a core of 162.0 x 112.32 um and
 a 1.08 um strip along the north edge that holds the pins. The core holds the
 standard cells of the synthesized netlist, each flop counted as its scan flop,
 at a starting utilization of 56%, beside the area that the SRAMs and their 2 um
-halos block (5,395 um2). The flow reads the cell area and the flop count from
-the synthesis report, so the outline follows the netlist. At WINDOW 20 the cells
-take 7,166 um2 and the core 18,192 um2 (synthesis of run slice-w20-4 in Runs).
+halos block (5,106 um2 of the core, each halo clipped to the core and counted
+once where two meet).
 
 The core has the shape with which the top's drawing is 3:2 before any growth.
 With core width w and height h, strips and channel F (69.98 um) and spine S
@@ -805,6 +804,16 @@ h is 112.28 um. The height is rounded up to a multiple of 2.16 um, on which
 rows, sites and the M4 and M5 tracks meet, and the width is the least such
 multiple that holds the core area at that height. F and S are taken from the
 top's settings.
+
+Because the width is rounded up by less than one 2.16 um step, the core holds
+the cells at 56% or less, and by less than one step's area (2.16 x 112.32 =
+242.6 um2) more than 56% needs. A netlist of cell area A therefore fits the
+outline when the free core lies between A / 0.56 and A / 0.56 + 242.6 um2, that
+is, when the starting utilization lies between about 55.0% and 56.0%. The
+floorplan check holds the slice to that band on every run. Release 1.2's
+synthesized netlist takes 7,227.9 um2 (49,398 cells, 7,267 flops counted as
+scan flops) over 13,089.5 um2 of free core, 55.22% against a band of 54.97% to
+56.00%.
 
 ======================== ====================================================
 SRAM                     Place
