@@ -53,10 +53,13 @@ Stream rules
 
 - s_sym: configuration words and data beats share the stream. lane_valid marks
   the elements that exist; the other lanes produce zero LLR words with
-  lane_valid 0, and still occupy their slot.
+  lane_valid 0, and still occupy their slot. A word that waits is held in the
+  s_sym port register; s_sym takes at most one word after it and then holds
+  s_sym_tready low.
 - s_ptrs: one transfer for each chunk that has PT-RS; chunks may come in any
   order; ``last`` ends a symbol. Statistics for a symbol must have ended before
-  the symbol's header is taken, and the header waits for them.
+  the symbol's header is taken, and the header waits for them in the s_sym port
+  register.
 - s_fb: exactly one packet for each code block, in block order, ended by tlast.
   A packet is feedback (one beat for each beat of the block) or a release (one
   beat with release set). A feedback beat repeats the lane_valid of the block's
@@ -107,6 +110,36 @@ fb_busy            out   1       A feedback item is in the feedback pipeline
 An LLR word leaves 17 cycles after its work item is registered at the slice
 input (18 register stages). A variance write produces no output.
 
+rst_n of dmap_slice must be low for at least one rising edge; llr_valid and
+fb_busy are low from that edge, and a work item may follow in the first cycle
+after rst_n rises.
+
+The slice relies on these rules of its inputs, which the top keeps. Cycles are
+counted at the slice's ports, with the earlier item in cycle t.
+
+============================== ===============================================
+Rule                           Inputs
+============================== ===============================================
+Order of first-pass slots      Each first-pass item takes the slot after the
+                               previous first-pass item's (mod 2,048), any
+                               number of cycles later, because an odd slot
+                               writes its even partner from the pair register.
+Spacing of feedback items      A feedback item in cycle t+2 at the earliest.
+Buffer bank of a feedback      A feedback item's bank ((fb_slot >> 1) mod 4)
+item                           differs from that of a first- or second-pass
+                               item in the same cycle.
+Feedback after the first pass  Feedback for a slot in cycle t+1 at the
+of its slot                    earliest after the slot's first-pass item.
+Second pass after feedback     A second-pass item in cycle t+11 at the
+                               earliest after the last feedback item of its
+                               block, two cycles before fb_busy falls.
+Variance write and feedback of A variance write in cycle t+10 at the earliest
+one bank                       after a feedback item of its bank. A feedback
+                               item may follow a variance write of its bank in
+                               any later cycle, or come in the same cycle, and
+                               then accumulates after the clear.
+============================== ===============================================
+
 Shared resources
 ----------------
 
@@ -144,8 +177,9 @@ drain read                       waiting pass are written; stored words are
 m_llr register: bypass and drain A stored word of the pass being output always
                                  leaves before a newer word of that pass.
 s_sym header and variance bank   Outside an admitted block the header waits
-                                 until its bank holds no older work; inside one
-                                 it is taken at once.
+                                 in the s_sym port register until its bank
+                                 holds no older work; inside one it is taken
+                                 at once.
 Code-block admission and ring    The block's first beat waits for ring room,
                                  a tracker entry and its banks. Ring room is
                                  one slot more than the block while the

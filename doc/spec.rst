@@ -91,7 +91,8 @@ Configuration words
 -------------------
 
 A beat with ``s_sym_tuser[0]`` (cfg) set is a configuration word. Its type is in
-``tdata[127:124]``. Unused bits are ignored.
+``tdata[127:124]``. Unused bits are ignored. On a configuration word lane_valid
+and tlast are ignored.
 
 Symbol header (type 1)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -164,7 +165,14 @@ descriptor with length 0 or a fifth queued descriptor; a noise word before the
 first header, or with a base that is not a multiple of 4 or not below the
 header's group_count; block parameters with clip 0. A data beat that would start
 a block while no descriptor is queued is consumed and dropped; it produces no
-LLR.
+LLR. The first header after reset may have either parity. A descriptor with span
+3 is taken as span 2.
+
+These inputs are forbidden, and the design gives no defined result for them: a
+data beat before the first header after reset; an element whose group is at or
+above its header's group_count; a noise word after its symbol's first data beat;
+a chunk sent twice in one PT-RS set; a descriptor whose span differs from the
+symbols that its block touches.
 
 PT-RS statistics
 ----------------
@@ -215,7 +223,9 @@ kept         supplies symbols without PT-RS until the next PT-RS symbol's
              first data beat; then it becomes free
 ============ ================================================================
 
-A header with ptrs_present waits until a bank is complete. A symbol without
+A header with ptrs_present waits in the s_sym port register until a bank is
+complete. A data beat dropped for want of a descriptor counts as its symbol's
+first data beat for the PT-RS banks. A symbol without
 PT-RS takes its phase variance from the kept bank, or 0 when no bank has been
 kept since reset. s_ptrs is not ready while no bank is free or filling.
 
@@ -298,8 +308,8 @@ LLR. The tables, with round(x) = floor(x + 0.5):
   39 39 40 40 41 42 42 43 43 44 44
 - LE[e] = round(64 e ln 2): 0 44 89 133 177 222 266 311 355 399 444 488 532
 
-One reciprocal seed from a table and one Newton step give 1/V to about 2^-9,
-which is below the LLR's resolution.
+One reciprocal seed from a table and one Newton step give 1/V to within 2^-7.6
+(mean about -2^-9), which is below the LLR's resolution.
 
 Noise used
 ~~~~~~~~~~
@@ -419,9 +429,9 @@ no path leads from one bank's read data to the other bank's write data. The top 
 items at least two cycles apart, so an accumulator read never meets the previous
 item's write.
 
-fb_busy is registered. It is high from the cycle after a feedback item enters
-the F1 register through the cycle of its F13 write, and the map holds every sum
-from the first cycle in which it is low. A feedback item whose lane is not valid
+fb_busy is registered. For a feedback item on the slice's inputs in cycle t,
+fb_busy is high in cycles t+1 to t+12, and the map holds every sum from the
+first cycle in which it is low. A feedback item whose lane is not valid
 reads nothing and accumulates nothing, but counts for fb_busy.
 
 Slice memories
@@ -515,8 +525,8 @@ Ordering rules
 Admission
 ~~~~~~~~~
 
-A code block is admitted whole. The data beat that starts it waits on s_sym
-until all of these hold:
+A code block is admitted whole. The data beat that starts it waits in the s_sym
+port register until all of these hold:
 
 - the symbol-buffer ring has room for all of the block's beats, and for one
   slot more while the oldest block in the tracker starts on an odd slot (see
@@ -532,8 +542,8 @@ inside it are taken without waiting and rewrite both banks, which would
 otherwise change the second pass of an older block.
 
 A header that arrives inside an admitted block is taken without waiting, because
-admission has already checked its bank. A header outside a block waits until its
-bank holds no work of an older symbol. A bank holds work of a symbol while an
+admission has already checked its bank. A header outside a block waits in the
+s_sym port register until its bank holds no work of an older symbol. A bank holds work of a symbol while an
 admitted two-pass block that touches the symbol has not issued its whole replay
 and has not been released.
 
@@ -560,10 +570,17 @@ block k are accepted only after block k's first pass has been issued.
 
 The four cycles count from the issue of the last feedback item, not from the
 transfer of tlast, because that item can still be waiting for its buffer bank.
-Four is the least count that works. The item reaches F1 through the spine
-register, fb_busy rises a cycle later and comes back through the spine register,
-so a replay issued three cycles after the item would read ACC before the item's
-F13 write.
+An item issued in cycle i is in the arbiter's output register in cycle i+1 and
+on the slices' inputs in cycle i+2, through the spine register. Its fb_busy is
+high in cycles i+3 to i+14 and reaches the top through the spine register in
+cycles i+4 to i+15. A top that read fb_busy in cycle i+3 would find it low and
+issue the replay before the item's accumulator write, so four cycles is the
+least gap. The top first reads fb_busy six cycles after the issue, in cycle
+i+6, and issues the first replay item in the cycle after it reads fb_busy low,
+cycle i+17 at the earliest.
+
+A second-pass item takes the modulation, llr_scale and clip of its beat's own
+symbol.
 
 A feedback item takes its lane_valid from its s_fb beat. A second-pass item
 takes the lane_valid of its first-pass beat from the element that each slice
@@ -609,7 +626,8 @@ second pass of an earlier block may be waiting for the output to reach the end
 of a first-pass block. Its buffer must hold the first passes of three blocks
 (one fewer than the tracker's entries) whose packets it has not finished
 sending. It may hold back the first word of a block's first pass only while
-that buffer is full, and must accept every other word. A second pass is never
+that buffer is full, and must accept every other word. Other stalls of
+m_llr_tready are allowed if they end without waiting on s_fb. A second pass is never
 held back for a full buffer, because a replay longer than the pass's 128
 credits would then stop, and the packets that would empty the buffer wait for
 that replay.
