@@ -113,6 +113,8 @@ run; *planned* means it does not exist yet.
        halos; outline derived from the drawing.
      - Floorplan check in CI (orientation, utilization, channels, keep-out, pin
        sides, chains; make check-floorplan) and the committed layout picture.
+       The utilization rule holds the synthesized netlist to the band that the
+       outline's grid leaves (55.22% against 54.97 to 56.00% in signoff-7).
        Status: covered.
    * - DR-10
      - With the stock tree the slices' flops were clocked 85 ps after the top's,
@@ -218,7 +220,7 @@ run; *planned* means it does not exist yet.
      - Each bank's accumulator takes its own write word, the running sum or its
        own sum (spec, Slice pipeline and RTL freeze). No timing exception
        is added.
-     - The bench's twelve runs, the sign-off command's bench, coverage and
+     - The bench's runs, the sign-off command's bench, coverage and
        mutant groups at both levels, and the equivalence of each routed
        netlist to the RTL, in the landing test. Status: covered.
    * - RB-3
@@ -300,7 +302,8 @@ run; *planned* means it does not exist yet.
        signoff, with the README, the integration reference and the hand-off
        views rebuilt from that run.
      - Release 1.2's make signoff and hand-off, in the runs folder (Make
-       signoff, Power recovery). Status: open until that run passes.
+       signoff, signoff-7, with handoff-10 and handoff-11; Power recovery).
+       Status: covered.
    * - PR-2
      - The specification gave the gate's enable one gate delay less than the
        macro's ce_in, but the gate's setup at SS is 59 to 77 ps against the
@@ -312,7 +315,8 @@ run; *planned* means it does not exist yet.
        most of it (the ACC enable on a group change, m_llr_tready to the
        reorder macros). Repair at both levels closes them.
      - The sign-off command's slack group at both levels of both revisions in
-       release 1.2's make signoff. Status: open until that run passes.
+       release 1.2's make signoff (signoff-7, setup at SS not below +6.4 ps).
+       Status: covered.
    * - PR-3
      - The specification said a macro is clocked in shift only when the scan
        data assert its ce, but a reorder macro's ce also follows the
@@ -321,7 +325,7 @@ run; *planned* means it does not exist yet.
      - The specification names the port.
      - The shift sessions of the sign-off command and of flat timing time the
        gates' enables at scan_clk (data pins timed, in the flat timing
-       check). Status: covered by the checks of release 1.2's make signoff.
+       check). Status: covered (signoff-7).
    * - PR-4
      - The slice's clock tree script said its variance clock buffer drives the
        four gates, while the tree builder puts a buffer of its own between

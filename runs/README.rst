@@ -148,6 +148,14 @@ signoff-6     2026-12-27 d634c85 dmap_slice ECO,         8.4      0.0       7.0 
                                             sign-off
 signoff-6     2026-12-27 d634c85 dmap_top   ECO, no      9.3      0.0       7.3      not read 0       25,413 103,532
                                             sign-off
+signoff-7     2026-12-27 e75c832 dmap_slice GDS,         8.4      0.0       12.0     0        0       67,440 18,371
+                                            sign-off
+signoff-7     2026-12-27 e75c832 dmap_top   GDS,         8.4      0.0       11.6     0        0       25,029 103,532
+                                            sign-off
+signoff-7     2026-12-27 e75c832 dmap_slice ECO,         8.4      0.0       7.0      not read 0       67,440 18,371
+                                            sign-off
+signoff-7     2026-12-27 e75c832 dmap_top   ECO,         8.4      0.0       6.6      not read 0       25,029 103,532
+                                            sign-off
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -306,3 +314,10 @@ d634c85. It was stopped before its end, after revision B's ECO at the top and
 before that level's sign-off; its record is Make signoff, and its power
 figures are in Power recovery. handoff-8 built the base's hand-off views from
 its layouts in the same build folder.
+
+signoff-7 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+e75c832, which adds the ring admission rule to the top's RTL and the
+utilization rule to the floorplan check. It is the run of both revisions from
+which release 1.2 is handed over; its record is Make signoff. handoff-10 and
+handoff-11 built the hand-off views of the base and of revision B from its
+layouts in the same build folder.

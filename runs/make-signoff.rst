@@ -556,3 +556,89 @@ that ended, and signoff-5's for revision B's top.
 
 Not run: revision B's top sign-off, its equivalence check and three of its
 flat sessions; TT in flat timing; drc window draws beyond the default seed.
+
+signoff-7
+---------
+
+signoff-7 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+``e75c832``, the commit that release 1.2 hands over, in a build folder of its
+own, at 8 threads. It started at 14:32 and ended at 16:41, 2 hours 9
+minutes for both revisions. Against signoff-6 it carries two changes. The top's ingress keeps one ring slot free while the
+oldest live block starts on an odd slot: the bench case ring_exactly_full
+failed at pass 1 beat 0 of its long block, in all four lanes, on the RTL
+before the change, and passes after it. The floorplan check holds the slice's
+synthesized netlist to the starting utilization, and read 55.22% against the
+band of 54.97 to 56.00%. The run printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmap_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dmap_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top_revb: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   make signoff: signed off, every level of base revb in SIGNOFF PASS and every own check passed
+
+The lock check is not applicable in a separate checkout, which has no lock to
+compare. The power goal passed at the top in both revisions (220.39 mW, at
+most 304.3).
+
+The slice's RTL did not change. Its placed floorplan picture is equal byte for
+byte to signoff-6's and every sign-off figure of the slice is the same;
+signoff-6's build folder was not kept, so the DEFs were not compared. The
+top's netlist is new (25,029 routed cells, against 25,413), and its hold slack
+at FF fell from 12.1 to 9.7 ps in the base and reads 4.7 ps in revision B,
+whose ECO still had nothing to repair.
+
+========================== ============== ============== ============== ==============
+Step                       dmap_slice     dmap_top       dmap_slice,    dmap_top,
+                                                         revision B     revision B
+========================== ============== ============== ============== ==============
+Flow to GDS or ECO         0 router       0 router       1 round, no    1 round, no
+                           markers        markers        change         change
+Floorplan and scan check   passed,        passed         not run (the   not run (the
+                           utilization                   base's)        base's)
+                           55.22%
+Routed check               passed         passed         not run        not run
+ECO check                  not run        not run        11 of 11       11 of 11
+Equivalence to RTL         in sign-off    in sign-off    equivalent     equivalent
+                                                         (eco-equiv)    (eco-equiv)
+SLVT share                 7.6%           4.3%           7.6%           4.3%
+Hold-buffer area           3.11%          6.01%          3.11%          6.01%
+Clock-path slew            6 of 6         6 of 6         6 of 6         6 of 6
+                           sessions       sessions       sessions       sessions
+Scan shift                 4 of 4 chains  20 of 20       4 of 4 chains  20 of 20
+                                          chains                        chains
+Reset outputs              not run at     6 of 6         not run at     6 of 6
+                           this level                    this level
+Flat timing                not run at     4 of 4         not run at     4 of 4
+                           this level     sessions       this level     sessions
+Sign-off                   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS
+Power, workload            48.43 mW       220.39 mW      48.43 mW       220.39 mW
+Setup slack, func SS       11.3 ps        6.4 ps         11.3 ps        6.4 ps
+Hold slack, worst (FF)     11.8 ps        9.7 ps         6.8 ps         4.7 ps
+Static IR drop             0.30%          0.56%          0.30%          0.56%
+========================== ============== ============== ============== ==============
+
+============ ====================== ======================
+Session      base, setup/hold       revision B, setup/hold
+============ ====================== ======================
+SS func      6.4 / 23.3 ps          6.4 / 18.3 ps
+SS shift     1,795.6 / 23.3 ps      1,795.6 / 18.3 ps
+FF func      129.1 / 10.6 ps        129.1 / 5.6 ps
+FF shift     2,339.7 / 9.7 ps       2,339.7 / 4.7 ps
+============ ====================== ======================
+
+Every flat session counted the data pins of registers, clock gates and SRAMs,
+with none untimed that can switch (70,987 that can switch in func, 104,583 in
+shift).
+
+handoff-10 (``make handoff REVISION=base`` and ``make check-handoff
+REVISION=base``) and handoff-11 (the same with ``REVISION=revb``) built the
+hand-off views of both revisions from this run's layouts in its build folder
+while the run went on: 12 of 12 SDC sessions passed in each, and the worst
+setup and hold slack of every handed-over SDC agreed with the committed one's
+within 0.001 ps. runs/signoff.csv holds this run's figures for all four
+levels.
+
+Not run: TT in flat timing; drc window draws beyond the default seed.
+

@@ -166,6 +166,13 @@ combinational cells 2.15. The static IR drop at the top fell from 1.16% to
 attempt, so no other candidate of the breakdown was tried: the clock networks
 (20.3 mW in signoff-5) and the hold buffers (2.0 mW) stay as they were.
 
+signoff-7, the make signoff of release 1.2 from a clean checkout of e75c832,
+which adds the ring admission rule to the top, signed off both revisions. Its
+slice reads the same 48.43 mW, and the top's power item read 220.39 mW in
+both revisions, where revision B's ECO changed no cell: the top's own cells
+and SRAMs take 26.66 mW (reorder 12.90, PT-RS 6.22, clock network 3.28, spine
+1.64). The static IR drop is 0.56% at the top and 0.30% in the slice.
+
 Limits
 ------
 

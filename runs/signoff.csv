@@ -32,34 +32,34 @@ dmap_slice_revb,wire_length_um,326627
 dmap_top,bench_cycles,4939
 dmap_top,bench_elements_per_kcycle,3988
 dmap_top,bench_first_pass_latency_cycles,24
-dmap_top,cell_area_um2,3507.2
+dmap_top,cell_area_um2,3444.01
 dmap_top,core_area_um2,103319
 dmap_top,die_area_um2,103532
 dmap_top,excepted_endpoints,2
 dmap_top,exceptions,5
-dmap_top,hold_slack_ns,0.012107
+dmap_top,hold_slack_ns,0.009716
 dmap_top,max_delays_ns,0.709
 dmap_top,period_ns,0.709
-dmap_top,power_mw,220.532
-dmap_top,setup_slack_ns,0.012125
-dmap_top,synth_cells,15896
+dmap_top,power_mw,220.393
+dmap_top,setup_slack_ns,0.006406
+dmap_top,synth_cells,16077
 dmap_top,throughput_gelements_per_s,5.62482
 dmap_top,timed_endpoints,24332
-dmap_top,wire_length_um,247604
+dmap_top,wire_length_um,245978
 dmap_top_revb,bench_cycles,4939
 dmap_top_revb,bench_elements_per_kcycle,3988
 dmap_top_revb,bench_first_pass_latency_cycles,24
-dmap_top_revb,cell_area_um2,3509.36
+dmap_top_revb,cell_area_um2,3444.01
 dmap_top_revb,core_area_um2,103319
 dmap_top_revb,die_area_um2,103532
 dmap_top_revb,excepted_endpoints,2
 dmap_top_revb,exceptions,5
-dmap_top_revb,hold_slack_ns,0.007082
+dmap_top_revb,hold_slack_ns,0.004716
 dmap_top_revb,max_delays_ns,0.709
 dmap_top_revb,period_ns,0.709
-dmap_top_revb,power_mw,338.135
-dmap_top_revb,setup_slack_ns,0.006113
-dmap_top_revb,synth_cells,16417
+dmap_top_revb,power_mw,220.393
+dmap_top_revb,setup_slack_ns,0.006406
+dmap_top_revb,synth_cells,16077
 dmap_top_revb,throughput_gelements_per_s,5.62482
-dmap_top_revb,timed_endpoints,24320
-dmap_top_revb,wire_length_um,243688
+dmap_top_revb,timed_endpoints,24332
+dmap_top_revb,wire_length_um,245978

@@ -123,7 +123,8 @@ slice is part of the make signoff run that follows.
    :width: 600
    :alt: slice floorplan of release 1.2, variance SRAMs back to back
 
-   The placed slice of release 1.2 (signoff-6), drawn the same way, on the
+   The placed slice of release 1.2 (signoff-6; signoff-7 draws the same
+   picture byte for byte), drawn the same way, on the
    floorplan that slice-fp-2 brought in: each bank's two variance SRAMs back
    to back, bank 0 at a third and bank 1 at two thirds of the width, with the
    standard cells filling the former channels.
