@@ -126,3 +126,13 @@ def test_committed_cases_are_current(name):
         path = os.path.join(gen_cases.CASES_DIR, name, file_name)
         with open(path) as handle:
             assert handle.read() == text, "%s is stale, run tests/gen_cases.py" % path
+
+
+# the sign-off command runs the bench from design.json, make bench from the run list
+def test_run_list_matches_design():
+    import json
+    with open(os.path.join(HERE, "..", "design.json")) as handle:
+        design_runs = json.load(handle)["bench"]["plusargs"]
+    with open(os.path.join(HERE, "..", "tb", "runs.txt")) as handle:
+        list_runs = [line.strip() for line in handle if line.strip()]
+    assert design_runs == list_runs, "tb/runs.txt and design.json's bench plusargs differ"
