@@ -75,12 +75,11 @@
    "+case=ptrs_variants +valid=80 +ptrs_valid=25 +seed=3",
    "+case=illegal,replay_gap +valid=90 +ready=80 +seed=4",
    "+case=release,end_switch_only +fb_delay=40 +valid=85 +pause=2000 +replay_stall=300 +seed=5",
-   "+case=boundaries,review4,ring_room +fb_delay=250 +stall=400 +seed=6",
+   "+case=boundaries,review4,ring_room,ring_exactly_full +fb_delay=250 +stall=400 +seed=6",
    "+case=boundaries,review2,feedback_spacing,forward_over_clear,interleaved_groups,window_edges +fb_delay=0 +seed=7",
    "+case=review1,review5,kept_from_next_header +valid=95 +ready=95 +ptrs_valid=50 +seed=8",
    "+case=review2,review4,review5,header_at_once,small_decoder_buffer +fb_delay=800 +decoder_buffer=3 +seed=9",
-   "+case=workload,illegal,replay_gap +valid=60 +ready=55 +ptrs_valid=40 +fb_delay=9 +seed=10",
-   "+case=ring_exactly_full +fb_delay=250 +seed=11"
+   "+case=workload,illegal,replay_gap +valid=60 +ready=55 +ptrs_valid=40 +fb_delay=9 +seed=10"
   ],
   "timescale": "1ns/1ps"
  },
