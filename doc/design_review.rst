@@ -114,7 +114,7 @@ run; *planned* means it does not exist yet.
      - Floorplan check in CI (orientation, utilization, channels, keep-out, pin
        sides, chains; make check-floorplan) and the committed layout picture.
        The utilization rule holds the synthesized netlist to the band that the
-       outline's grid leaves (55.22% against 54.97 to 56.00% in signoff-7).
+       outline's grid leaves (55.22% against 54.97 to 56.00% in signoff-8).
        Status: covered.
    * - DR-10
      - With the stock tree the slices' flops were clocked 85 ps after the top's,
@@ -302,7 +302,7 @@ run; *planned* means it does not exist yet.
        signoff, with the README, the integration reference and the hand-off
        views rebuilt from that run.
      - Release 1.2's make signoff and hand-off, in the runs folder (Make
-       signoff, signoff-7, with handoff-10 and handoff-11; Power recovery).
+       signoff, signoff-8, with handoff-12 and handoff-13; Power recovery).
        Status: covered.
    * - PR-2
      - The specification gave the gate's enable one gate delay less than the
@@ -315,7 +315,7 @@ run; *planned* means it does not exist yet.
        most of it (the ACC enable on a group change, m_llr_tready to the
        reorder macros). Repair at both levels closes them.
      - The sign-off command's slack group at both levels of both revisions in
-       release 1.2's make signoff (signoff-7, setup at SS not below +6.4 ps).
+       release 1.2's make signoff (signoff-8, setup at SS not below +6.4 ps).
        Status: covered.
    * - PR-3
      - The specification said a macro is clocked in shift only when the scan
@@ -325,7 +325,7 @@ run; *planned* means it does not exist yet.
      - The specification names the port.
      - The shift sessions of the sign-off command and of flat timing time the
        gates' enables at scan_clk (data pins timed, in the flat timing
-       check). Status: covered (signoff-7).
+       check). Status: covered (signoff-8).
    * - PR-4
      - The slice's clock tree script said its variance clock buffer drives the
        four gates, while the tree builder puts a buffer of its own between

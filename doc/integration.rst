@@ -10,11 +10,11 @@ what chip integration needs beyond them: the views, the pins, clocks and
 budgets, reset and scan, the power feed, the keep-out, revision B, and which
 figures are estimates.
 
-Figures name the run that made them. signoff-7 is the make signoff run of
+Figures name the run that made them. signoff-8 is the make signoff run of
 both revisions from a clean checkout of the commit that release 1.2 hands
-over, and is described in the Runs table in ``runs/``. handoff-10 is a run of
+over, and is described in the Runs table in ``runs/``. handoff-12 is a run of
 ``make handoff REVISION=base`` and ``make check-handoff REVISION=base`` on
-signoff-7's layouts, in its build folder, and handoff-11 the same with
+signoff-8's layouts, in its build folder, and handoff-13 the same with
 ``REVISION=revb``. Release 1.2 puts a clock gate in front of every SRAM and
 moves no macro and no pin, so slice and top pin positions are those of
 release 1.1. Figures of earlier runs are named as such.
@@ -54,7 +54,7 @@ copied under each corner's name. Corners differ in the Liberty views alone.
 Each corner's Liberty view of the slice is written in a session that loads
 that corner alone, since with several corners loaded the fast view would take
 the slow corner's clock-to-output and hide hold misses at the top. In the
-views of signoff-7's base slice (handoff-10), read from the 116 arcs on the
+views of signoff-8's base slice (handoff-12), read from the 116 arcs on the
 rising clock edge (first entry of each cell_rise table), the clock-to-output
 runs from 183 to 244 ps at FF, 232 to 308 ps at TT and 321 to 422 ps at SS.
 
@@ -152,7 +152,7 @@ is 1. Setup uncertainty is 21 ps and hold uncertainty 5 ps on both clocks, with
 5% derates early and late on cells and nets and 10% on the SRAMs. Every pin of
 the trees is held to 90 ps of transition and data pins to 120 ps. The trees are
 built to 85 ps at SS. Clock latency at SS in sign-off is 226.8 ps at the slice
-and 458.0 ps at the top, with 38.2 ps and 16.6 ps of skew (signoff-7).
+and 458.0 ps at the top, with 38.2 ps and 16.6 ps of skew (signoff-8).
 
 Port budgets
 ------------
@@ -161,7 +161,7 @@ The SoC's share of each top port is given below, at SS and in func, and hold
 is closed with a share of 0 at every corner. Each share counts from the mean
 clock arrival at the level's own registers, which the SDC of each corner gives
 as the arrival at the register nearest that mean. The table after the slice's
-budget gives that register's arrival in handoff-10. Each handed-over SDC names
+budget gives that register's arrival in handoff-12. Each handed-over SDC names
 its register in a comment.
 
 =============================== ======================== =====================
@@ -197,7 +197,7 @@ dmap_slice shift TT     158.3        184.7
 dmap_slice shift FF     129.9        151.2
 ================ ====== ============ ===========
 
-In the check of handoff-10 (12 of 12 sessions passed) the worst setup and hold
+In the check of handoff-12 (12 of 12 sessions passed) the worst setup and hold
 slack of every handed-over SDC agreed with the committed one's within 0.001 ps,
 at both levels, in both modes and at every corner.
 
@@ -240,7 +240,7 @@ only rising arc from CLK to GCLK, and left 13,840 endpoints of the slice and
 The layouts from signoff-4 on were built with the present SDC, and the flow's
 hold repair closed the top's paths from scan_en that the earlier SDC had
 hidden (shift-clock-1 read them at -26.1 ps on signoff-3's layouts). The top's
-sign-off in signoff-7 meets hold in shift as in func.
+sign-off in signoff-8 meets hold in shift as in func.
 
 Power feed
 ----------
@@ -260,12 +260,12 @@ with each slice counted at its own run's power.
 =========== ============ ================= ======================== =========
 Level       Power        Budget            Static drop              Run
 =========== ============ ================= ======================== =========
-dmap_slice  48.4 mW      1.0%              0.30%                    signoff-7
-dmap_top    220.4 mW     1.5%              0.56%                    signoff-7
+dmap_slice  48.4 mW      1.0%              0.30%                    signoff-8
+dmap_top    220.4 mW     1.5%              0.56%                    signoff-8
 =========== ============ ================= ======================== =========
 
 The top's worst node is the supply pin of the PT-RS SRAM u_ptrs.g_bank[0] on
-the west edge, 3.95 mV below the supply in signoff-7 (8.13 mV in release 1.1,
+the west edge, 3.95 mV below the supply in signoff-8 (8.13 mV in release 1.1,
 Static IR drop of the top, in ``runs/``).
 
 Keep-out
@@ -297,11 +297,11 @@ base as follows.
   of its cell area, and the netlist is proved equivalent to the unchanged RTL.
 
 Its SDC is the base's with these two values changed, written by the ECO beside
-each level's layout. On signoff-7's layouts the base already meets revision
-B's limits at both levels, so neither ECO changes a cell. In signoff-7
+each level's layout. On signoff-8's layouts the base already meets revision
+B's limits at both levels, so neither ECO changes a cell. In signoff-8
 revision B ended in SIGNOFF PASS at both levels: setup +11.3 ps in the slice
 and +6.4 ps at the top at SS, hold +6.8 ps and +4.7 ps at FF with the 10 ps
-uncertainty, and flat hold +4.7 ps (FF shift). Its views are handoff-11.
+uncertainty, and flat hold +4.7 ps (FF shift). Its views are handoff-13.
 Revision B's views from release 1.1's layouts (handoff-7) do not hold the SRAM
 clock gates or the ring admission rule and are not to be used with release
 1.2.

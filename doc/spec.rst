@@ -828,7 +828,7 @@ the cells at 56% or less, and by less than one step's area (2.16 x 112.32 =
 242.6 um2) more than 56% needs. A netlist of cell area A therefore fits the
 outline when the free core lies between A / 0.56 and A / 0.56 + 242.6 um2, that
 is, when the starting utilization lies between about 55.0% and 56.0%. The
-floorplan check holds the slice to that band on every run. In signoff-7 the
+floorplan check holds the slice to that band on every run. In signoff-8 the
 synthesized netlist took 7,227.9 um2 (49,398 cells, 7,267 flops counted as scan
 flops) over 13,089.5 um2 of free core, 55.22% against a band of 54.97% to
 56.00%.

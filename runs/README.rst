@@ -156,6 +156,14 @@ signoff-7     2026-12-27 e75c832 dmap_slice ECO,         8.4      0.0       7.0 
                                             sign-off
 signoff-7     2026-12-27 e75c832 dmap_top   ECO,         8.4      0.0       6.6      not read 0       25,029 103,532
                                             sign-off
+signoff-8     2026-12-27 80802f0 dmap_slice GDS,         8.4      0.0       12.0     0        0       67,440 18,371
+                                            sign-off
+signoff-8     2026-12-27 80802f0 dmap_top   GDS,         8.4      0.0       11.6     0        0       25,029 103,532
+                                            sign-off
+signoff-8     2026-12-27 80802f0 dmap_slice ECO,         8.4      0.0       7.0      not read 0       67,440 18,371
+                                            sign-off
+signoff-8     2026-12-27 80802f0 dmap_top   ECO,         8.4      0.0       6.6      not read 0       25,029 103,532
+                                            sign-off
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -317,7 +325,9 @@ its layouts in the same build folder.
 
 signoff-7 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
 e75c832, which adds the ring admission rule to the top's RTL and the
-utilization rule to the floorplan check. It is the run of both revisions from
-which release 1.2 is handed over; its record is Make signoff. handoff-10 and
-handoff-11 built the hand-off views of the base and of revision B from its
-layouts in the same build folder.
+utilization rule to the floorplan check; its record is Make signoff.
+handoff-10 and handoff-11 built the hand-off views of the base and of revision
+B from its layouts in the same build folder. signoff-8, the same on 80802f0,
+whose sign-off bench list holds the case ring_exactly_full, rebuilt the same
+layouts byte for byte and is the run of both revisions from which release 1.2
+is handed over, with handoff-12 and handoff-13.

@@ -642,3 +642,30 @@ levels.
 
 Not run: TT in flat timing; drc window draws beyond the default seed.
 
+signoff-8
+---------
+
+signoff-8 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+``80802f0``, at 8 threads, from 17:12 to 19:05. signoff-7's sign-off command
+had run its bench, gate-level and mutant checks from design.json's list,
+which lacked the case ring_exactly_full that ``make bench`` ran. A thirteenth
+line then failed the command's design check in the landing test (``bench/runs:
+13 runs (at most 12)``), so 80802f0 runs the case in the line of ring_room,
+where it still fails on the RTL before the ring rule and passes with it, and
+a test of the reference model's suite now fails when design.json's list and
+``tb/runs.txt`` differ.
+
+.. code-block:: text
+
+   SIGNOFF PASS dmap_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dmap_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top_revb: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   make signoff: signed off, every level of base revb in SIGNOFF PASS and every own check passed
+
+The final DEFs and netlists of all four levels equal signoff-7's byte for
+byte, and every sign-off figure is the same but the RTL simulation time, so
+the tables of signoff-7 hold for this run. handoff-12 and handoff-13 built the
+views of both revisions from its layouts (12 of 12 SDC sessions each).
+runs/signoff.csv holds this run's figures.
+

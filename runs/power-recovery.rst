@@ -172,6 +172,7 @@ slice reads the same 48.43 mW, and the top's power item read 220.39 mW in
 both revisions, where revision B's ECO changed no cell: the top's own cells
 and SRAMs take 26.66 mW (reorder 12.90, PT-RS 6.22, clock network 3.28, spine
 1.64). The static IR drop is 0.56% at the top and 0.30% in the slice.
+signoff-8 rebuilt the same layouts and read the same figures.
 
 Limits
 ------
