@@ -131,9 +131,10 @@ item                           differs from that of a first- or second-pass
 Feedback after the first pass  Feedback for a slot in cycle t+1 at the
 of its slot                    earliest after the slot's first-pass item.
 Second pass after feedback     A second-pass item in cycle t+11 at the
-                               earliest after the last feedback item of its
-                               block, two cycles before fb_busy falls.
-Variance write and feedback of A variance write in cycle t+10 at the earliest
+                               earliest after any feedback item of its
+                               variance bank, two cycles before fb_busy
+                               falls.
+Variance write and feedback of A variance write in cycle t+11 at the earliest
 one bank                       after a feedback item of its bank. A feedback
                                item may follow a variance write of its bank in
                                any later cycle, or come in the same cycle, and
