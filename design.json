@@ -72,7 +72,7 @@
    "+test=latency +case=latency",
    "+test=reset +case=reset_a,backpressure,workload +case2=reset_b",
    "+case=backpressure,stalling_decoder +stall=300 +ready=90 +fb_stall=200 +seed=2",
-   "+case=ptrs_variants +valid=80 +ptrs_valid=25 +seed=3",
+   "+case=ptrs_variants,reciprocal_table +valid=80 +ptrs_valid=25 +seed=3",
    "+case=illegal,replay_gap +valid=90 +ready=80 +seed=4",
    "+case=release,end_switch_only +fb_delay=40 +valid=85 +pause=2000 +replay_stall=300 +seed=5",
    "+case=boundaries,review4,ring_room,ring_exactly_full +fb_delay=250 +stall=400 +seed=6",

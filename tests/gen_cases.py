@@ -56,6 +56,31 @@ def ptrs_word(chunk, count, total, squares):
     return chunk | count << 7 | (total & 0xFFFF) << 15 | squares << 31
 
 
+def reciprocal_stats(count, sign, phase=500, least=32):
+    """Sum and sumsq of a chunk of count elements whose phase variance is phase, and moves by
+    least or more when RC8(count) is one larger or one smaller than the specification's.
+
+    The sum is the largest in magnitude, of the given sign, for which sumsq fits its 24 bits
+    and the phase variance moves so far, so that the products with the reciprocal are as wide
+    as the fields allow."""
+    def derived(reciprocal, total, squares):
+        mean = (total * reciprocal) >> 16
+        power = (squares * reciprocal) >> 16
+        return min(max(power - mean * mean, 0), 1023)
+
+    reciprocal = (2 * (1 << 16) + count) // (2 * count)
+    for magnitude in range(32767, 0, -1):
+        total = sign * magnitude
+        mean = (total * reciprocal) >> 16
+        power = mean * mean + phase
+        squares = -((-power << 16) // reciprocal)
+        if squares >= 1 << 24:
+            continue
+        if all(abs(derived(reciprocal + step, total, squares) - phase) >= least for step in (1, -1)):
+            return total, squares
+    raise ModelError("no statistics for count %d" % count)
+
+
 class SymbolPlan:
     def __init__(self, case, modulation, groups, beats, res, ptrs, scale, noise, phase_sigma,
                  holes, skip, gate, zero_chunks, missing_chunks, parity, re_counts=None,
@@ -746,6 +771,23 @@ def case_ring_exactly_full():
     return case
 
 
+def case_reciprocal_table():
+    # every chunk count from 1 to 255 over two wide symbols with elements in every chunk's
+    # groups, and statistics for which RC8(count) one larger or one smaller moves the phase
+    # variance by 32 or more, so that every entry of the reciprocal table reaches m_llr
+    case = Case("reciprocal_table", 126)
+    case.params(64, 31)
+    for modulation, first in ((1, 1), (0, 128)):
+        stats = {}
+        for chunk in range(128):
+            count = first + chunk
+            stats[chunk] = (count,) + reciprocal_stats(count, 1 if chunk % 2 else -1)
+        case.symbol(modulation=modulation, groups=256, re_counts=[2] * 256, ptrs=True,
+                    gate="early" if first == 1 else "late", scale=64, chunk_stats=stats)
+    case.fill(20, 60)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -772,6 +814,7 @@ CASES = {
     "window_edges": case_window_edges,
     "interleaved_groups": case_interleaved_groups,
     "ring_exactly_full": case_ring_exactly_full,
+    "reciprocal_table": case_reciprocal_table,
 }
 
 

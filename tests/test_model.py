@@ -7,6 +7,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 sys.path.insert(0, HERE)
 
+import dmap_model  # noqa: E402
 import gen_cases  # noqa: E402
 from dmap_model import (RC8, TopModel, accumulate, demap_element, derive_phases,  # noqa: E402
                         error_power, pack_llrs, refined_noise, run_top, unpack_llrs)
@@ -117,6 +118,30 @@ def test_reset_defaults_give_zero_phase():
     top.sym_beat(*config(NOISE))
     assert top.var[1][3][1] == 256
     assert top.symbol.clip == 31
+
+
+def unseen_reciprocals(name):
+    """Counts whose RC8 entry, one larger or one smaller, leaves a case's m_llr beats as they are."""
+    sym, ptrs, fb = gen_cases.CASES[name]().build()
+    fb_input = [(tdata, tuser, tlast) for block, tdata, tuser, tlast in fb]
+    expected = run_top(sym, ptrs, fb_input, gen_cases.WINDOW)[:2]
+    unseen = []
+    for count in range(1, 256):
+        for step in (1, -1):
+            entry = dmap_model.RC8[count]
+            dmap_model.RC8[count] = entry + step
+            try:
+                outputs = run_top(sym, ptrs, fb_input, gen_cases.WINDOW)[:2]
+            finally:
+                dmap_model.RC8[count] = entry
+            if outputs == expected:
+                unseen.append((count, step))
+    return unseen
+
+
+def test_reciprocal_table_case_sees_every_entry():
+    assert dmap_model.RC8 == [0] + [(2 * (1 << 16) + count) // (2 * count) for count in range(1, 256)]
+    assert unseen_reciprocals("reciprocal_table") == []
 
 
 @pytest.mark.parametrize("name", sorted(gen_cases.CASES))
