@@ -164,6 +164,14 @@ signoff-8     2026-12-27 80802f0 dmap_slice ECO,         8.4      0.0       7.0 
                                             sign-off
 signoff-8     2026-12-27 80802f0 dmap_top   ECO,         8.4      0.0       6.6      not read 0       25,029 103,532
                                             sign-off
+signoff-9     2026-12-28 7c2ba46 dmap_slice GDS,         8.4      0.0       12.0     0        0       67,440 18,371
+                                            sign-off
+signoff-9     2026-12-28 7c2ba46 dmap_top   GDS,         8.4      0.0       11.6     0        0       25,029 103,532
+                                            sign-off
+signoff-9     2026-12-28 7c2ba46 dmap_slice ECO,         8.4      0.0       7.0      not read 0       67,440 18,371
+                                            sign-off
+signoff-9     2026-12-28 7c2ba46 dmap_top   ECO,         8.4      0.0       6.6      not read 0       25,029 103,532
+                                            sign-off
 ============= ========== ======= ========== ============ ======== ========= ======== ======== ======= ====== ==========
 
 The two WINDOW 16 runs are earlier runs. Each ran on the working tree of its
@@ -330,4 +338,8 @@ handoff-10 and handoff-11 built the hand-off views of the base and of revision
 B from its layouts in the same build folder. signoff-8, the same on 80802f0,
 whose sign-off bench list holds the case ring_exactly_full, rebuilt the same
 layouts byte for byte and is the run of both revisions from which release 1.2
-is handed over, with handoff-12 and handoff-13.
+is handed over, with handoff-12 and handoff-13. signoff-9, the same on 7c2ba46,
+whose bench list adds the case reciprocal_table, recorded the same figures at
+all four levels; handoff-14 and handoff-15 built the hand-off views of both
+revisions from its layouts in the same build folder. Their record is Make
+signoff.

@@ -669,3 +669,35 @@ the tables of signoff-7 hold for this run. handoff-12 and handoff-13 built the
 views of both revisions from its layouts (12 of 12 SDC sessions each).
 runs/signoff.csv holds this run's figures.
 
+
+signoff-9
+---------
+
+signoff-9 is ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+``7c2ba46``, at 8 threads, from 03:47 to 06:39. ``7c2ba46`` adds the bench
+case reciprocal_table to the line of ptrs_variants in design.json's list and
+in ``tb/runs.txt``, and changes no input of a layout, so the sign-off
+command's bench, gate-level, mutant and coverage checks of the top ran with
+the new case. The slice's sign-off runs the bench list of
+``designs/dmap_slice.json``, which does not hold it.
+
+.. code-block:: text
+
+   SIGNOFF PASS dmap_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dmap_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmap_top_revb: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   make signoff: signed off, every level of base revb in SIGNOFF PASS and every own check passed
+
+The run rewrote runs/signoff.csv with the same content, so every figure that
+it records equals signoff-8's at all four levels, and the router's figures in
+the Runs table are the same too. The base's final DEFs and netlists equal byte
+for byte those that a clean-clone run of the landing test built from the same
+commit. signoff-8's build folder was no longer at hand, so signoff-9's DEFs
+were not compared with signoff-8's. At the top the sign-off command reads 100%
+of lines, 99.9% of branches and 30 of 30 and 20 of 20 mutants caught, as in
+signoff-8. handoff-14 (``make handoff REVISION=base`` and ``make
+check-handoff REVISION=base``) and handoff-15 (the same with
+``REVISION=revb``) built the hand-off views of both revisions from this run's
+layouts in its build folder while the run went on: 12 of 12 SDC sessions
+passed in each.
